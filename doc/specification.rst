@@ -1,0 +1,383 @@
+Monoceros-EME specification
+===========================
+
+Monoceros-EME estimates the radar sensor's own velocity (vx, vy, vz) from one
+frame of detections and separates moving from static points. Each detection
+carries a radial Doppler velocity and a direction given by three cosines. For a
+static point the Doppler equals minus the projection of the sensor velocity on
+the direction, so the residual r = d + c . v is near zero for static points and
+large for moving ones. The block draws three-point hypotheses, solves each,
+scores all of them against the frame, refines the best by iteratively
+reweighted least squares, labels every point and shifts the two previous frames
+of static points by the sensor's displacement.
+
+The block is one flat hard macro, ``monoceros``, on ASAP7 at 1.05 GHz. Ports,
+registers and reset behaviour are in the interface description. This document
+gives every rule that the reference model and the testbench need.
+
+Formats
+-------
+
+All values are two's complement unless marked unsigned. Bit ranges are
+inclusive.
+
+.. list-table:: Detection (``s_axis_tdata``)
+   :header-rows: 1
+
+   * - bits
+     - field
+     - format
+   * - 15:0
+     - Doppler d
+     - signed, LSB 1/128 m/s
+   * - 27:16
+     - cosine cx
+     - signed Q1.10
+   * - 39:28
+     - cosine cy
+     - signed Q1.10
+   * - 51:40
+     - cosine cz
+     - signed Q1.10
+   * - 63:52
+     - spare
+     - ignored
+   * - 79:64
+     - position x
+     - signed, LSB 1/128 m
+   * - 95:80
+     - position y
+     - signed, LSB 1/128 m
+   * - 111:96
+     - position z
+     - signed, LSB 1/128 m
+   * - 127:112
+     - SNR
+     - unsigned, carried through
+
+.. list-table:: Point (``m_axis_tdata``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0, 31:16, 47:32
+     - x, y, z (compensated for history points)
+   * - 63:48
+     - SNR (history points: stored SNR byte in 63:56, zero in 55:48)
+   * - 79:64
+     - compensated Doppler r, saturated to 16 bits (zero for history points)
+   * - 87:80
+     - age in frames (zero for points of the current frame)
+   * - 88
+     - moving
+   * - 89
+     - history point
+   * - 90
+     - field check applied at ingest (zero for history points)
+   * - 95:91
+     - zero
+   * - 105:96
+     - index: detection index in the frame, or record index in its history slot
+   * - 111:106
+     - zero
+   * - 127:112
+     - frame count of the frame whose output this is
+
+.. list-table:: Velocity result (``res_data``)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0, 31:16, 47:32
+     - vx, vy, vz, signed, LSB 1/128 m/s
+   * - 48
+     - valid
+   * - 51:49
+     - zero
+   * - 55:52
+     - refinement passes completed
+   * - 61:56
+     - best hypothesis number
+   * - 63:62
+     - zero
+   * - 81:64
+     - best hypothesis score (sum of weights)
+   * - 84:82
+     - zero
+   * - 95:85
+     - detections in the frame, N
+   * - 106:96
+     - best hypothesis inlier count
+   * - 111:107
+     - zero
+   * - 127:112
+     - frame count
+
+.. list-table:: History record (64 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:0, 31:16, 47:32
+     - x, y, z
+   * - 55:48
+     - SNR bits 15:8
+   * - 63:56
+     - age at its next emission
+
+Arithmetic conventions
+----------------------
+
+``rhe(v, s)`` divides the integer v by 2^s and rounds half to even:
+t = floor(v / 2^s) and rem = v - t 2^s; t is increased by one when
+rem > 2^(s-1), or when rem = 2^(s-1) and t is odd. ``sat32`` and ``sat16``
+clamp to the signed range of that width. ``asr`` is an arithmetic shift right
+(floor). Every sum in the solver is saturated to 32 bits after each addition or
+subtraction, in the order written.
+
+Ingest
+------
+
+A frame is the sequence of accepted beats up to and including the beat with
+``s_axis_tlast``. The first accepted beat after reset or after a ``tlast``
+starts a frame and takes the configuration snapshot. The frame count starts at
+zero after a core reset and increases by one at each frame start (16 bits,
+wrapping); the first frame after reset has count 0.
+
+Field checks: a cosine outside -1024 to 1024 is clamped to that range, and a
+Doppler of -32768 becomes -32767. Either sets the detection's field flag (point
+bit 90) and the sticky status bit ``field``. Beats past the 1,024th of a frame
+are accepted and dropped, the frame keeps N = 1,024 and the sticky status bit
+``overflow`` is set. Detection i is stored in frame memory bank i mod 4, row
+i div 4, with the checked low half and the unchanged high half.
+
+Hypotheses
+----------
+
+H is the ``HYPOTHESES`` register clamped to 1..64; K is ``PASSES`` (0 to 15).
+A frame with N < 3 skips sampling, scoring and refinement.
+
+The sampler uses a 32-bit Galois LFSR. One step is
+``s = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 0)``. At each frame the state starts at
+``SEED ^ {16'h0, frame_count}``; a start of zero is replaced by
+``32'h1D87_2B41``. A draw advances the state by 16 steps and returns the low 16
+bits of the new state. The sample index is ``(draw * N) >> 16``.
+
+Hypothesis h (0 to H-1) takes three samples in order, from one LFSR sequence
+that runs through the whole frame. For the second and third sample, a drawn
+index equal to an earlier sample of the same hypothesis is drawn again, at most
+twice. If the third draw is still a duplicate, the index is replaced by
+(index + 1) mod N, repeated until it differs from the earlier samples.
+
+Normal equations
+----------------
+
+Both kinds of solve use the nine sums
+
+.. code-block:: text
+
+   M11 = sum w cx cx   M12 = sum w cx cy   M13 = sum w cx cz
+   M22 = sum w cy cy   M23 = sum w cy cz   M33 = sum w cz cz
+   B1  = sum w cx d    B2  = sum w cy d    B3  = sum w cz d
+
+over checked cosines and Doppler, in 48-bit accumulators. A hypothesis uses its
+three samples with w = 1. A refinement pass uses every detection with the
+weight of its residual against the current estimate.
+
+Normalization finds s, the smallest count of redundant sign bits over the nine
+48-bit sums (bits below bit 47 equal to bit 47, counted from bit 46 down; 47
+for 0 and -1). Each sum is then replaced by bits 47:16 of (sum << s), a signed
+32-bit value, in the order a11, a12, a13, a22, a23, a33, b1, b2, b3.
+
+Solver
+------
+
+The solver factors the normalized system as L D L^T and solves
+M u = b, so that v = -u scaled to velocity units. Reciprocals carry the
+divisions. For a positive D, p is the shift that brings D << p into
+[2^30, 2^31), and q = rhe-division of 2^60 by (D << p), that is the quotient
+rounded half to even, which lies in (2^29, 2^30].
+
+.. code-block:: text
+
+   mulq(x, q, p, f) = sat32(rhe(x * q, 60 - p - f))
+   mul(a, b)        = sat32(rhe(a * b, 16))
+
+   thr = asr(max(a11, a22, a33), PIVOT_SHIFT)
+   D1  = a11                                  fail unless D1 > thr
+   L21 = mulq(a12, q1, p1, 16)
+   L31 = mulq(a13, q1, p1, 16)
+   D2  = a22 - mul(L21, a12)                  fail unless D2 > thr
+   t23 = a23 - mul(L21, a13)
+   L32 = mulq(t23, q2, p2, 16)
+   D3  = a33 - mul(L31, a13) - mul(L32, t23)  fail unless D3 > thr
+   y1  = b1
+   y2  = b2 - mul(L21, y1)
+   y3  = b3 - mul(L31, y1) - mul(L32, y2)
+   z1  = mulq(y1, q1, p1, 10)
+   z2  = mulq(y2, q2, p2, 10)
+   z3  = mulq(y3, q3, p3, 10)
+   u3  = z3
+   u2  = z2 - mul(L32, u3)
+   u1  = z1 - mul(L21, u2) - mul(L31, u3)
+   v   = (sat16(-u1), sat16(-u2), sat16(-u3))
+
+A solve whose pivot fails returns the valid flag clear and v = 0. Because the
+threshold scales with the largest diagonal entry after normalization, the test
+depends on the geometry of the cosines alone and not on the Doppler values.
+The solver accepts a new system at most every 32 cycles and returns each
+result at most 64 cycles after accepting it, in order.
+
+Residual, weight and inlier
+---------------------------
+
+For a detection and a velocity v,
+
+.. code-block:: text
+
+   s   = cx*vx + cy*vy + cz*vz                  exact
+   r   = d + asr(s + 512, 10)
+   idx = min(abs(r) >> RSHIFT, 127)
+   w   = TABLE[idx]                             8 bits, unsigned
+   inlier = abs(r) <= MOVE_THRESHOLD
+
+The same rule serves scoring, refinement and labeling (moving = not inlier).
+
+Scoring and selection
+---------------------
+
+Hypotheses are scored in batches of LANES, batch j holding hypotheses
+j LANES to j LANES + LANES - 1 (the last batch may be partial). For each
+hypothesis the score is the 18-bit sum of w over all N detections and the
+inlier count is the number of inliers. Hypotheses whose solve failed take no
+part. The best hypothesis has the highest score, and on equal scores the lower
+number.
+
+If no hypothesis is valid, refinement is skipped and the result is invalid.
+Otherwise the estimate starts at the best hypothesis's velocity and K
+refinement passes follow. Each pass builds the weighted sums with the current
+estimate, normalizes and solves. A successful solve replaces the estimate; a
+failed one ends refinement and makes the result invalid. With K = 0 the
+estimate is the best hypothesis's velocity.
+
+Result and labeling
+-------------------
+
+The block keeps the last valid velocity, zero after a core reset. A valid
+result replaces it. The result record carries the estimate when valid, and the
+last valid velocity when not. Its best-hypothesis fields are zero when no
+hypothesis was valid or N < 3, and the passes field counts successful
+refinement solves.
+
+The label pass runs over all N detections with the result's velocity and the
+moving threshold of the frame's snapshot. Each detection leaves as a point with
+its residual (``sat16(r)``) and its label. Static points are stored in the free
+history slot, in order, as records with age 1 and SNR bits 15:8.
+
+History compensation
+--------------------
+
+Two history slots hold up to 1,024 records each. The history pass of frame n
+starts once the label pass of frame n-1 has ended and frame n has taken its
+snapshot. It uses T_FRAME and the options from frame n's snapshot and the last
+valid velocity at its start:
+
+.. code-block:: text
+
+   Dx = asr(vx * T_FRAME + 32768, 16)   (likewise Dy, Dz)
+   x' = sat16(x - Dx)                   (likewise y', z')
+
+T_FRAME is unsigned with an LSB of 2^-16 s. The pass emits the older slot's
+records (age 2) and then the younger slot's (age 1), each shifted, as history
+points. It writes the younger slot's records back shifted with age 2 and frees
+the older slot, into which the label pass of frame n stores its static points.
+With ``OPTIONS.history`` clear the pass updates the slots but emits nothing.
+
+Output order
+------------
+
+For each frame the point stream carries the frame's history points first, then
+its N labeled points in detection order, with ``m_axis_tlast`` on the last
+labeled point. The result record of frame n is offered before the label pass of
+frame n starts, and the label pass waits for it to be taken.
+
+Frame schedule
+--------------
+
+A frame passes through ingest, the first batch, ceil(H / LANES) scoring
+passes, K refinement passes and the label pass. Sampling, scoring and
+refinement are skipped when N < 3. The next frame's ingest overlaps the label
+pass: it writes row i only after the label pass has read it, and only to a bank
+that the label pass is not reading in that cycle, so ``s_axis_tready`` can drop
+for single cycles. While a batch is scored, the next batch is drawn and solved.
+
+For N = 1,024, H = 64, K = 4 and LANES = 8 the frame period in back-to-back
+traffic is at most 14,500 cycles. The refinement turnaround, from the cycle in
+which the last detection of a pass is accumulated to the cycle in which the
+first residual of the next pass is formed, is at most 96 cycles: 12 for drain
+and normalization, 64 for the solve, 16 to restart the stream and 4 spare.
+
+Weight table
+------------
+
+Every lane and the reweighting accumulator hold their own copy of the
+128-entry table, written together. The table can change only in the table-load
+state. A core reset or a ``COMMAND.open`` write enters that state once the
+current frame has ended (at once after reset). In it ``s_axis_tready`` is low,
+table writes are accepted, and a ``COMMAND.commit`` write leaves it. A table
+write outside that state completes with an error response and sets the sticky
+status bit ``table``.
+
+Configuration snapshot
+----------------------
+
+The configuration registers live in the fabric clock domain. At each frame
+start the core requests a snapshot, which the fabric side answers with the
+registers' values held stable. Sampling waits for the snapshot. While the
+fabric side is in reset the core takes the registers' reset values at once.
+The label pass copies N, the moving threshold, the velocity and the options
+when it starts, so the next frame's snapshot cannot change them.
+
+Power
+-----
+
+Each lane and each unit has a clock gate near the clock trunk, and each
+pipeline stage or register group a second one inside. Every enable comes from
+a register one cycle ahead; in the lanes it is the valid bit that travels with
+the detection. Valid bits are never gated, only data registers. Every
+clock-gate enable is ORed with its domain's reset, so synchronous resets reach
+gated registers. Multiplier operands are ANDed with a registered stage valid,
+and lanes without a hypothesis hold zero operands while their detection
+registers still forward the stream. Register-file registers are gated by their
+write strobes.
+
+Memories
+--------
+
+Frame memory holds four banks of 256 rows, each bank a low macro (Doppler,
+cosines, flag) and a high macro (x, y, z, SNR). History memory holds two slots
+of four banks. A macro's chip enable is high only in cycles in which it is
+accessed, and its output register loads only in the cycle after a read. Every
+macro output is registered next to the macro. The macros are fakeram_256x64,
+always behind the wrapper ``sram_256x64``, and are simulated by the project's
+model, in which a write replaces the row and a read returns the row as it was
+before the edge.
+
+Floorplan
+---------
+
+The outline is 5:1 with its long axis east-west. The sixteen macros
+(16.72 x 42.0 um each) stand in one row along the north edge, frame memory
+west, history memory east, in R0 and MY pairs whose pin edges face 10 um
+channels. The logic band below them holds, from west to east, the input
+registers and ingest, the sampler, solver and reweighting accumulator, the
+lanes, the labeler, history compensator and register file, and the output
+registers. Detections enter on the west edge; results, the AHB slave and the
+interrupt leave on the east edge. Pins lie on M4 and M6. Signals route on M1
+to M7, and M8 and M9 carry the power mesh, whose M9 straps are the supply
+pins.
+
+The die is sized at 63% utilization of standard cells (after scan
+replacement) plus macros over the core. With about 11,200 um2 of macros and
+about 13,000 um2 of cells the core is near 38,500 um2, which at 5:1 is about
+440 x 88 um, leaving a logic band of about 44 um under the macro row.
