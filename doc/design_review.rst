@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviews that had only the
+requirements and the plan, each working concrete cases through it. A second
+set of cases came later from reading the plan against the requirements. Each
+fault below has its failing case, its severity, the fix now in the
+specification and the run that covers it. Run names are the testbench's
+``+test`` values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - With N = 2 the third sample is always a duplicate and is redrawn
+       forever; a zero LFSR state draws index 0 for every sample. The first
+       batch never ends.
+     - high
+     - A zero start is replaced by a constant; at most two redraws, then the
+       next unused index modulo N; frames of fewer than three detections skip
+       sampling and send an invalid result.
+     - ``limits`` (N = 1, 2, 3 and a seed equal to the frame count)
+   * - R2
+     - A core reset alone clears one end of a toggle handshake, and a refused
+       table write is applied after release; a fabric reset during a snapshot
+       leaves the core waiting; an AHB access during a core reset hangs.
+     - high
+     - Each reset enters the other domain and resets that end of every
+       crossing; core accesses during a core reset end with an error; the
+       core never waits on a fabric side in reset.
+     - ``reset_core``, ``reset_fabric``, ``reset_cdc``
+   * - R3
+     - A unit's clock gate closes after the first reset edge, so its gated
+       registers keep power-up values and ``m_axis_tvalid`` can rise with
+       garbage after release.
+     - high
+     - Every clock-gate enable is ORed with its domain's reset.
+     - ``reset_both`` from a random start; four-state reset simulation
+   * - R4
+     - The kit's SRAM model ORs a write into the old row, so a second frame
+       reads back corrupted data.
+     - high
+     - The testbench and sign-off use the project's model, in which a write
+       replaces the row.
+     - ``workload`` (back-to-back frames, bit-exact)
+   * - R5
+     - The next frame's snapshot changes the threshold, N or velocity under
+       the current label pass.
+     - medium
+     - The label pass latches its own copies when it starts.
+     - ``ahb`` (threshold written during scoring, short frame after a long
+       one, output stalled through the next ingest)
+   * - R6
+     - A lane's valid bit on the gated clock stays set after the last
+       detection and adds it again every cycle.
+     - medium
+     - Valid bits are never gated.
+     - ``workload`` and ``backpressure`` (bit-exact scores with input gaps)
+   * - R7
+     - A port completes a transfer in the cycle its reset arrives.
+     - medium
+     - The handshake outputs are ANDed with the asynchronously asserted reset.
+     - ``reset_core`` (transfer counts against the model)
+   * - R8
+     - Ungated flops and LVT leakage put idle power at 25 to 50% of full load.
+     - high
+     - At least 95% of flops gated, register file included; RVT swapped in by
+       slack; the idle floor estimated on the placed trial netlist.
+     - power runs on the placed and routed databases
+   * - R9
+     - One solve at a time makes each scoring pass wait for its next batch
+       when N = 256.
+     - medium
+     - The solver accepts a new system every 32 cycles at most.
+     - ``limits`` (N = 256, H = 64, K = 4 against the frame formula)
+   * - R10
+     - The plan quoted the lock's size ceiling as the machine's fit.
+     - medium
+     - LANES is chosen against both the 85,000-cell target and the
+       machine's fit of about 110,000 synthesized cells.
+     - trial synthesis in the runs table
+   * - C1
+     - A frame of 200 detections with every cz = 0 makes every solve fail;
+       the select then picks hypothesis 0 with a meaningless velocity.
+     - high
+     - Failed hypotheses take no part; with none valid, or a failed
+       refinement solve, the result is invalid, labels use the last valid
+       velocity and it stays unchanged.
+     - ``limits`` (singular frame)
+   * - C2
+     - A table load of 128 writes straddles a frame start, or a core reset
+       destroys the table while the fabric registers survive.
+     - high
+     - A table-load state, entered by ``COMMAND.open`` at a frame boundary or
+       by a core reset, holds the input stream until ``COMMAND.commit``.
+     - ``ahb``, ``reset_core``
+   * - C3
+     - A reset asserted asynchronously into the other domain's synchronous
+       logic can split a transfer's state between two flip-flops.
+     - high
+     - A reset enters the other domain through a synchronizer for assertion
+       and release; request toggles cross through three stages.
+     - ``reset_cdc``
+   * - C4
+     - M and b share one normalization shift, so a fixed pivot threshold
+       accepts a geometry at standstill and rejects it at 60 m/s.
+     - medium
+     - The threshold is the largest normalized diagonal entry shifted right
+       by ``PIVOT_SHIFT``.
+     - ``limits`` (same geometry at two speeds)
+   * - C5
+     - The history pass starts before the next frame's snapshot and uses an
+       old ``T_FRAME``.
+     - medium
+     - The history pass starts only after the next frame's snapshot and uses
+       its ``T_FRAME`` and options.
+     - ``partial`` (``T_FRAME`` changed between frames)
