@@ -196,7 +196,7 @@ The solver factors the normalized system as L D L^T and solves
 M u = b, so that v = -u scaled to velocity units. Reciprocals carry the
 divisions. For a positive D, p is the shift that brings D << p into
 [2^30, 2^31), and q = rhe-division of 2^60 by (D << p), that is the quotient
-rounded half to even, which lies in (2^29, 2^30].
+rounded half to even, which lies in [2^29, 2^30].
 
 .. code-block:: text
 
