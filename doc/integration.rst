@@ -30,7 +30,9 @@ Clocks and resets
 
 ``clk`` (952 ps) and ``hclk`` (2.5 ns) are asynchronous. Both resets may be
 asserted at any time, asynchronously, and must be held low for at least 20 ns
-with both clocks running. After a core reset the block waits in the table-load
+with both clocks running. The AHB master must wait two ``hclk`` cycles after
+releasing ``hresetn`` before its first transfer, because the release passes a
+two-stage synchronizer. After a core reset the block waits in the table-load
 state: the host must write the 128 table entries and ``COMMAND.commit`` before
 detections are accepted. The handshake outputs fall in the cycle in which their
 reset arrives, so a sender never counts a beat that the block drops.

@@ -324,6 +324,12 @@ reset reaches the far end of a crossing before any toggle that it disturbed.
      - 20 ns
      - both of the above
 
+Each domain's reset ends at the second rising edge of its clock after the
+reset pin rises. The first AHB transfer may start in the cycle after that edge;
+a transfer started earlier is not seen by the block, so the master waits two
+``hclk`` cycles after releasing ``hresetn``. The detection input needs no such
+rule, because ``s_axis_tready`` stays low until the weight table is committed.
+
 A transfer cut by either reset is never applied after the reset ends. A table
 write or command cut by ``hresetn`` may or may not have reached the core; the
 order between it and the reset is free.
