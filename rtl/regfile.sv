@@ -96,12 +96,12 @@ module regfile (
   logic            well_formed;
   logic            core_target;
   logic            fabric_target;
-  logic [9:0]      transfer_word;
-  logic            transfer_write;
+  logic [9:0]      held_word;
+  logic            held_write;
   logic            read_fabric;
   logic [10:1]     write_strobe;
   logic            transfer_clk;
-  logic [31:0]     transfer_data;
+  logic [31:0]     held_data;
   logic [31:0]     fabric_read_data;
   logic            set_core_reset;
   logic            set_table;
@@ -126,8 +126,8 @@ module regfile (
   logic            request_clk;
   logic [9:0]      access_word;
   logic            response_clk;
-  logic            response_error;
-  logic [31:0]     response_data;
+  logic            held_response_error;
+  logic [31:0]     held_response_data;
   logic            snapshot_busy;
   logic            snapshot_pending;
   logic            snapshot_answer;
@@ -149,8 +149,8 @@ module regfile (
 
   always_ff @(posedge hclk) begin
     if (accept) begin
-      transfer_word  <= haddr[11:2];
-      transfer_write <= hwrite;
+      held_word  <= haddr[11:2];
+      held_write <= hwrite;
     end
   end
 
@@ -193,9 +193,9 @@ module regfile (
           if (!access_busy) begin
             next_state = CAPTURE;
           end
-        end else if (response_error) begin
+        end else if (held_response_error) begin
           next_state = ERROR_FIRST;
-          set_table  = transfer_write && transfer_word[9:7] == 3'b010;
+          set_table  = held_write && held_word[9:7] == 3'b010;
         end else begin
           next_state = RESPOND;
         end
@@ -232,9 +232,9 @@ module regfile (
 
   always_ff @(posedge transfer_clk) begin
     if (state == CAPTURE) begin
-      transfer_data <= response_data;
+      held_data <= held_response_data;
     end else begin
-      transfer_data <= hwdata;
+      held_data <= hwdata;
     end
   end
 
@@ -363,8 +363,8 @@ module regfile (
   // read back
   always_comb begin
     fabric_read_data = '0;
-    if (transfer_word[9:4] == 6'd0) begin
-      case (transfer_word[3:0])
+    if (held_word[9:4] == 6'd0) begin
+      case (held_word[3:0])
         WORD_ID:             fabric_read_data = ID_VALUE;
         WORD_HYPOTHESES:     fabric_read_data[6:0] = hypotheses_register;
         WORD_PASSES:         fabric_read_data[3:0] = fabric_configuration.passes;
@@ -381,7 +381,7 @@ module regfile (
     end
   end
 
-  assign hrdata = read_fabric ? fabric_read_data : transfer_data;
+  assign hrdata = read_fabric ? fabric_read_data : held_data;
 
   // event toggles
   always_ff @(posedge clk) begin
@@ -472,9 +472,9 @@ module regfile (
   );
 
   always_ff @(posedge request_clk) begin
-    access_word       <= transfer_word;
-    access_write      <= transfer_write;
-    access_write_data <= transfer_data;
+    access_word       <= held_word;
+    access_write      <= held_write;
+    access_write_data <= held_data;
   end
 
   assign access_address = {access_word, 2'b00};
@@ -490,8 +490,8 @@ module regfile (
 
   always_ff @(posedge response_clk) begin
     if (access_done) begin
-      response_error <= access_error;
-      response_data  <= access_read_data;
+      held_response_error <= access_error;
+      held_response_data  <= access_read_data;
     end
   end
 
