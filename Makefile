@@ -64,3 +64,18 @@ ci-flow: check-floorplan check-floorplan-fault
 
 equiv: synth
 	$(equiv_command)
+
+# sign-off checks run in CI
+SIGNOFF_CONFIG := signoff/monoceros.toml
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: function early ci
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+
+ci: function ci-flow early equiv

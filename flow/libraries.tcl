@@ -14,3 +14,7 @@ foreach vt {L R SL} {
   read_liberty $liberty/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
 read_liberty $liberty/fakeram_256x64.lib
+
+# cells kept out of repair, as in synthesis
+# the fractional-drive cells leave slews of several hundred ps on the long nets of this outline
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}]

@@ -174,6 +174,10 @@ while {1} {
 
 estimate_parasitics -placement
 repair_design
+
+# setup repair
+# the scan flops' slower clock-to-output and setup, and the wires, show only now
+repair_timing -setup -setup_margin 20
 detailed_placement
 check_placement -verbose
 
