@@ -35,6 +35,11 @@ set_design_rules -same_polarity -keep_cells
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# synthesis margin
+# the flops are swapped for SDFHx1 after the floorplan, whose clock-to-QN and setup cost about
+# 100 ps more than the DFFHQNx1 mapped here, so the core clock is synthesized with that margin
+set_clock_uncertainty -setup 120 [get_clocks clk]
+
 # clock gates instantiated in the RTL
 set_dont_touch [get_cells -filter "ref_name =~ ICG*" *]
 
