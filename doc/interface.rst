@@ -285,7 +285,7 @@ both high. These transfers end with an error response:
 
 * a non-word size or an unaligned address;
 * any access to a core register or the table while the core is in reset, or
-  once it has entered reset during the transfer;
+  that the core has not answered when its reset reaches the fabric side;
 * a table write outside the table-load state (and ``IRQ_STATUS.table`` is set).
 
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no
@@ -366,3 +366,8 @@ Shared resources
    * - ``IRQ_STATUS``
      - a clearing write and a set event
      - the set wins
+   * - a core register or table access
+     - the access and a core reset
+     - an access that the core answered before its reset ends normally, and
+       the reset then clears its effect; one still unanswered ends with an
+       error. Which of the two happens is free

@@ -321,7 +321,7 @@ Weight table
 ------------
 
 Every lane and the reweighting accumulator hold their own copy of the
-128-entry table, written together. The table can change only in the table-load
+128-entry table, written together. A core reset clears every copy to zero. The table can change only in the table-load
 state. A core reset or a ``COMMAND.open`` write enters that state once the
 current frame has ended (at once after reset). In it ``s_axis_tready`` is low,
 table writes are accepted, and a ``COMMAND.commit`` write leaves it. A table
