@@ -1,0 +1,2007 @@
+`timescale 1ns/1ps
+
+module monoceros_tb;
+  import monoceros_model_pkg::*;
+
+  // register map
+  localparam logic [11:0] ADDRESS_ID = 12'h000;
+  localparam logic [11:0] ADDRESS_HYPOTHESES = 12'h004;
+  localparam logic [11:0] ADDRESS_PASSES = 12'h008;
+  localparam logic [11:0] ADDRESS_SEED = 12'h00C;
+  localparam logic [11:0] ADDRESS_RSHIFT = 12'h010;
+  localparam logic [11:0] ADDRESS_MOVE_THRESHOLD = 12'h014;
+  localparam logic [11:0] ADDRESS_PIVOT_SHIFT = 12'h018;
+  localparam logic [11:0] ADDRESS_T_FRAME = 12'h01C;
+  localparam logic [11:0] ADDRESS_OPTIONS = 12'h020;
+  localparam logic [11:0] ADDRESS_IRQ_STATUS = 12'h024;
+  localparam logic [11:0] ADDRESS_IRQ_ENABLE = 12'h028;
+  localparam logic [11:0] ADDRESS_COMMAND = 12'h040;
+  localparam logic [11:0] ADDRESS_STATUS = 12'h044;
+  localparam logic [11:0] ADDRESS_FRAME_COUNT = 12'h048;
+  localparam logic [11:0] ADDRESS_VELOCITY_XY = 12'h04C;
+  localparam logic [11:0] ADDRESS_VELOCITY_Z = 12'h050;
+  localparam logic [11:0] ADDRESS_TURNAROUND = 12'h054;
+  localparam logic [11:0] ADDRESS_FRAME_CYCLES = 12'h058;
+  localparam logic [11:0] ADDRESS_TABLE = 12'h400;
+  localparam logic [31:0] ID_VALUE = 32'h4D4F_4E01;
+
+  localparam int IRQ_FRAME = 0;
+  localparam int IRQ_INVALID = 1;
+  localparam int IRQ_OVERFLOW = 2;
+  localparam int IRQ_FIELD = 3;
+  localparam int IRQ_TABLE = 4;
+  localparam int IRQ_CORE_RESET = 5;
+
+  localparam logic [31:0] COMMAND_OPEN = 32'h1;
+  localparam logic [31:0] COMMAND_COMMIT = 32'h2;
+
+  localparam real HCLK_PERIOD = 2.5;
+  localparam real HCLK_PHASE = 0.31;
+  localparam real RESET_MINIMUM = 20.0;
+  localparam real SNAPSHOT_WINDOW = 40.0;
+  localparam int WATCHDOG_CYCLES = 60000;
+  localparam int WORLDS_MAX = 16;
+  localparam int REPORT_MAX = 40;
+
+  typedef enum int {AHB_OKAY, AHB_ERROR, AHB_CUT, AHB_HANG} ahb_status_t;
+  typedef enum int {TABLE_OPEN, TABLE_CLOSED, TABLE_OPENING, TABLE_UNKNOWN} table_state_t;
+  typedef enum int {READY_ALWAYS, READY_RANDOM, READY_BURSTS, READY_LOW} ready_mode_t;
+  typedef enum int {CHECK_NONE, CHECK_OKAY, CHECK_VALUE, CHECK_TABLE} check_t;
+
+  // clocks and resets
+  real clk_period = 0.952;
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
+
+  // the fabric clock starts out of phase with the core clock
+  initial begin
+    #(HCLK_PHASE);
+    forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
+  end
+
+  // ports
+  logic [127:0] s_axis_tdata = '0;
+  logic         s_axis_tvalid = 1'b0;
+  logic         s_axis_tlast = 1'b0;
+  logic         s_axis_tready;
+  logic [127:0] m_axis_tdata;
+  logic         m_axis_tvalid;
+  logic         m_axis_tlast;
+  logic         m_axis_tready = 1'b0;
+  logic [127:0] res_data;
+  logic         res_valid;
+  logic         res_ready = 1'b0;
+  logic         hsel = 1'b0;
+  logic [11:0]  haddr = '0;
+  logic [1:0]   htrans = 2'b00;
+  logic         hwrite = 1'b0;
+  logic [2:0]   hsize = 3'd2;
+  logic [31:0]  hwdata = '0;
+  logic         hready;
+  logic         hreadyout;
+  logic         hresp;
+  logic [31:0]  hrdata;
+  logic         irq;
+  logic         test_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  assign hready = hreadyout;
+
+  monoceros dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tready (m_axis_tready),
+    .res_data      (res_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hresp         (hresp),
+    .hrdata        (hrdata),
+    .irq           (irq),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // bookkeeping
+  string test_name = "";
+  int errors = 0;
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint cycle_limit = 400000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= REPORT_MAX) begin
+      $display("%t ERROR %s", $realtime, message);
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("%t %s", $realtime, message);
+  endfunction
+
+  // random numbers
+  int unsigned rng_state = 32'h2545_F491;
+
+  function automatic int unsigned random_word();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_word() % 32'(high - low + 1));
+  endfunction
+
+  function automatic real random_real(real low, real high);
+    return low + (high - low) * (real'(random_word() % 1000000) / 1000000.0);
+  endfunction
+
+  // detections
+
+  int scene_noise = 2;
+  int scene_moving_percent = 20;
+  bit scene_flat = 1'b0;
+  real scene_elevation = 0.35;
+
+  function automatic int round_real(real value);
+    return $rtoi($floor(value + 0.5));
+  endfunction
+
+  function automatic int clamp_int(int value, int low, int high);
+    if (value < low) return low;
+    if (value > high) return high;
+    return value;
+  endfunction
+
+  function automatic logic [127:0] detection_at(real azimuth, real elevation, int velocity [3],
+                                                int offset, int noise);
+    logic [127:0] beat;
+    int cx;
+    int cy;
+    int cz;
+    int doppler;
+    real projection;
+    real range_m;
+    cx = round_real(1024.0 * $cos(elevation) * $cos(azimuth));
+    cy = round_real(1024.0 * $cos(elevation) * $sin(azimuth));
+    cz = round_real(1024.0 * $sin(elevation));
+    projection = (real'(cx) * velocity[0] + real'(cy) * velocity[1] + real'(cz) * velocity[2]) / 1024.0;
+    doppler = round_real(-projection) + offset;
+    if (noise > 0) begin
+      doppler += random_range(-noise, noise);
+    end
+    doppler = clamp_int(doppler, -32767, 32767);
+    range_m = random_real(2.0, 200.0);
+    beat[15:0] = 16'(doppler);
+    beat[27:16] = 12'(cx);
+    beat[39:28] = 12'(cy);
+    beat[51:40] = 12'(cz);
+    beat[63:52] = 12'(random_word());
+    beat[79:64] = 16'(clamp_int(round_real(128.0 * range_m * real'(cx) / 1024.0), -32768, 32767));
+    beat[95:80] = 16'(clamp_int(round_real(128.0 * range_m * real'(cy) / 1024.0), -32768, 32767));
+    beat[111:96] = 16'(clamp_int(round_real(128.0 * range_m * real'(cz) / 1024.0), -32768, 32767));
+    beat[127:112] = 16'(random_word());
+    return beat;
+  endfunction
+
+  function automatic logic [127:0] make_detection(int velocity [3]);
+    int offset;
+    real elevation;
+    offset = 0;
+    if (random_range(0, 99) < scene_moving_percent) begin
+      offset = random_range(150, 3000);
+      if (random_word() % 2 == 0) begin
+        offset = -offset;
+      end
+    end
+    elevation = scene_flat ? 0.0 : random_real(-scene_elevation, scene_elevation);
+    return detection_at(random_real(-1.1, 1.1), elevation, velocity, offset, scene_noise);
+  endfunction
+
+  function automatic void make_frame(int count, int velocity [3], output logic [127:0] beats [$]);
+    beats.delete();
+    for (int i = 0; i < count; i++) begin
+      beats.push_back(make_detection(velocity));
+    end
+  endfunction
+
+  function automatic void velocity_of(int vx, int vy, int vz, output int velocity [3]);
+    velocity[0] = vx;
+    velocity[1] = vy;
+    velocity[2] = vz;
+  endfunction
+
+  // weight tables
+
+  logic [7:0] table_cauchy [128];
+  logic [7:0] table_narrow [128];
+
+  function automatic void fill_tables();
+    for (int i = 0; i < 128; i++) begin
+      table_cauchy[i] = (i < 32) ? 8'(round_real(255.0 / (1.0 + (real'(i) / 6.0) ** 2))) : 8'd0;
+      table_narrow[i] = 8'd0;
+    end
+    table_narrow[0] = 8'd255;
+    for (int i = 27; i <= 31; i++) begin
+      table_narrow[i] = 8'd255;
+    end
+  endfunction
+
+  // reference worlds: more than one while a snapshot or a cut write is ambiguous
+
+  monoceros_model worlds [$];
+  config_t fabric_config;
+  logic [5:0] irq_enable = '0;
+  realtime config_time [$];
+  config_t config_value [$];
+
+  function automatic void config_record();
+    if (config_value.size() > 0 && config_value[config_value.size() - 1] == fabric_config) begin
+      return;
+    end
+    config_time.push_back($realtime);
+    config_value.push_back(fabric_config);
+    if (config_value.size() > 32) begin
+      void'(config_time.pop_front());
+      void'(config_value.pop_front());
+    end
+  endfunction
+
+  function automatic void snapshot_candidates(realtime start, realtime stop, output config_t list [$]);
+    realtime finish;
+    bit known;
+    list.delete();
+    for (int i = 0; i < config_value.size(); i++) begin
+      finish = (i + 1 < config_value.size()) ? config_time[i + 1] : stop + 1.0;
+      if (finish > start && config_time[i] <= stop) begin
+        known = 1'b0;
+        foreach (list[j]) begin
+          if (list[j] == config_value[i]) known = 1'b1;
+        end
+        if (!known) list.push_back(config_value[i]);
+      end
+    end
+  endfunction
+
+  function automatic void merge_worlds();
+    monoceros_model kept [$];
+    bit same;
+    foreach (worlds[w]) begin
+      same = 1'b0;
+      foreach (kept[k]) begin
+        if (!same && kept[k].same_as(worlds[w])) same = 1'b1;
+      end
+      if (!same) kept.push_back(worlds[w]);
+    end
+    worlds = kept;
+  endfunction
+
+  // frame tracking at the input
+  bit frame_in_flight = 1'b0;
+  bit start_pending = 1'b0;
+  realtime frame_start_time;
+  logic [127:0] frame_beats [$];
+  longint frame_first_cycle [$];
+  int beats_in = 0;
+  int frames_started = 0;
+  int frames_closed = 0;
+  int points_out = 0;
+  int results_out = 0;
+
+  int ambiguous_snapshots = 0;
+
+  function automatic void resolve_start();
+    config_t candidates [$];
+    monoceros_model forked [$];
+    monoceros_model copy;
+    realtime stop;
+    if (!start_pending) return;
+    start_pending = 1'b0;
+    stop = $realtime;
+    if (stop > frame_start_time + SNAPSHOT_WINDOW) stop = frame_start_time + SNAPSHOT_WINDOW;
+    snapshot_candidates(frame_start_time, stop, candidates);
+    if (candidates.size() > 1) ambiguous_snapshots++;
+    foreach (worlds[w]) begin
+      foreach (candidates[c]) begin
+        copy = (c == candidates.size() - 1) ? worlds[w] : worlds[w].copy();
+        copy.start_frame(candidates[c]);
+        forked.push_back(copy);
+      end
+    end
+    worlds = forked;
+    merge_worlds();
+    if (worlds.size() > WORLDS_MAX) begin
+      fail($sformatf("%0d reference worlds open, the bench cannot follow", worlds.size()));
+      while (worlds.size() > 1) void'(worlds.pop_back());
+    end
+  endfunction
+
+  logic [5:0] irq_expected = '0;
+  logic [5:0] irq_uncertain = '0;
+
+  function automatic void beat_accepted(logic [127:0] data, logic last);
+    checked_t checked;
+    last_progress = cycle;
+    beats_in++;
+    if (!frame_in_flight) begin
+      frame_in_flight = 1'b1;
+      start_pending = 1'b1;
+      frame_start_time = $realtime;
+      frame_first_cycle.push_back(cycle);
+      frames_started++;
+      frame_beats.delete();
+    end
+    frame_beats.push_back(data);
+    if (frame_beats.size() <= FRAME_MAX) begin
+      checked = check_detection(data);
+      if (checked.flag) irq_expected[IRQ_FIELD] = 1'b1;
+    end
+    if (last) begin
+      resolve_start();
+      if (frame_beats.size() > FRAME_MAX) irq_expected[IRQ_OVERFLOW] = 1'b1;
+      foreach (worlds[w]) begin
+        worlds[w].finish_frame(frame_beats);
+      end
+      merge_worlds();
+      frame_in_flight = 1'b0;
+      frames_closed++;
+    end
+  endfunction
+
+  function automatic void model_core_reset();
+    frame_in_flight = 1'b0;
+    start_pending = 1'b0;
+    frame_beats.delete();
+    frame_first_cycle.delete();
+    foreach (worlds[w]) begin
+      worlds[w].core_reset();
+    end
+    merge_worlds();
+  endfunction
+
+  function automatic void apply_table(int entry, logic [7:0] value);
+    foreach (worlds[w]) begin
+      worlds[w].weights[entry] = value;
+    end
+  endfunction
+
+  function automatic void fork_table(int entry, logic [7:0] value);
+    monoceros_model copy;
+    int count;
+    count = worlds.size();
+    for (int w = 0; w < count; w++) begin
+      copy = worlds[w].copy();
+      copy.weights[entry] = value;
+      worlds.push_back(copy);
+    end
+    merge_worlds();
+  endfunction
+
+  // field names for reports
+
+  function automatic string point_fields(logic [128:0] p);
+    return $sformatf("x %0d y %0d z %0d snr %h r %0d age %0d moving %0d history %0d field %0d index %0d frame %0d last %0d",
+                     $signed(p[15:0]), $signed(p[31:16]), $signed(p[47:32]), p[63:48], $signed(p[79:64]),
+                     p[87:80], p[88], p[89], p[90], p[105:96], p[127:112], p[128]);
+  endfunction
+
+  function automatic string result_fields(logic [127:0] r);
+    return $sformatf("v %0d %0d %0d valid %0d passes %0d best %0d score %0d n %0d inliers %0d frame %0d",
+                     $signed(r[15:0]), $signed(r[31:16]), $signed(r[47:32]), r[48], r[55:52], r[61:56],
+                     r[81:64], r[95:85], r[106:96], r[127:112]);
+  endfunction
+
+  // output checks
+
+  function automatic void observe_point(logic [128:0] seen);
+    monoceros_model alive [$];
+    bit empty;
+
+    // a point with nothing left to expect belongs to a frame whose snapshot is still open
+    empty = 1'b1;
+    foreach (worlds[w]) begin
+      if (worlds[w].expected_points.size() > 0) empty = 1'b0;
+    end
+    if (empty) resolve_start();
+
+    last_progress = cycle;
+    points_out++;
+    foreach (worlds[w]) begin
+      if (worlds[w].expected_points.size() > 0 && worlds[w].expected_points[0] == seen) begin
+        alive.push_back(worlds[w]);
+      end
+    end
+    if (alive.size() == 0) begin
+      if (worlds[0].expected_points.size() == 0) begin
+        fail($sformatf("point not expected: %s", point_fields(seen)));
+      end else begin
+        fail($sformatf("point mismatch\n    expected %s\n    seen     %s",
+                       point_fields(worlds[0].expected_points[0]), point_fields(seen)));
+        foreach (worlds[w]) begin
+          if (worlds[w].expected_points.size() > 0) void'(worlds[w].expected_points.pop_front());
+        end
+      end
+      return;
+    end
+    foreach (alive[w]) begin
+      void'(alive[w].expected_points.pop_front());
+    end
+    worlds = alive;
+    if (seen[128]) merge_worlds();
+  endfunction
+
+  longint result_cycle [$];
+  longint result_offer_cycle = 0;
+  bit result_offered = 1'b0;
+  longint last_frame_cycles = -1;
+  int invalid_results = 0;
+
+  function automatic void observe_result(logic [127:0] seen);
+    monoceros_model alive [$];
+    last_progress = cycle;
+    results_out++;
+    result_cycle.push_back(cycle);
+    if (frame_first_cycle.size() > 0) begin
+      last_frame_cycles = result_offer_cycle - frame_first_cycle.pop_front();
+    end
+    irq_expected[IRQ_FRAME] = 1'b1;
+    if (!seen[48]) begin
+      irq_expected[IRQ_INVALID] = 1'b1;
+      invalid_results++;
+    end
+    foreach (worlds[w]) begin
+      if (worlds[w].expected_results.size() > 0 && worlds[w].expected_results[0] == seen) begin
+        alive.push_back(worlds[w]);
+      end
+    end
+    if (alive.size() == 0) begin
+      if (worlds[0].expected_results.size() == 0) begin
+        fail($sformatf("result not expected: %s", result_fields(seen)));
+      end else begin
+        fail($sformatf("result mismatch\n    expected %s\n    seen     %s",
+                       result_fields(worlds[0].expected_results[0]), result_fields(seen)));
+        foreach (worlds[w]) begin
+          if (worlds[w].expected_results.size() > 0) void'(worlds[w].expected_results.pop_front());
+        end
+      end
+      return;
+    end
+    foreach (alive[w]) begin
+      void'(alive[w].expected_results.pop_front());
+    end
+    worlds = alive;
+    merge_worlds();
+  endfunction
+
+  function automatic bit outputs_pending();
+    foreach (worlds[w]) begin
+      if (worlds[w].expected_points.size() > 0 || worlds[w].expected_results.size() > 0) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // detection source
+  logic [128:0] source_beats [$];
+  int source_gap_percent = 0;
+
+  always @(posedge clk) begin
+    if (cycle > 1 && !rst_n && s_axis_tready) begin
+      fail("s_axis_tready high while rst_n is low");
+    end
+    if (s_axis_tvalid && s_axis_tready) begin
+      beat_accepted(s_axis_tdata, s_axis_tlast);
+      void'(source_beats.pop_front());
+    end
+    if (!s_axis_tvalid || s_axis_tready) begin
+      if (source_beats.size() > 0 && random_range(0, 99) >= source_gap_percent) begin
+        s_axis_tvalid <= 1'b1;
+        s_axis_tdata <= source_beats[0][127:0];
+        s_axis_tlast <= source_beats[0][128];
+      end else begin
+        s_axis_tvalid <= 1'b0;
+      end
+    end
+  end
+
+  task automatic send_frame(logic [127:0] beats [$]);
+    foreach (beats[i]) begin
+      source_beats.push_back({(i == beats.size() - 1), beats[i]});
+    end
+  endtask
+
+  // output sinks
+
+  ready_mode_t point_ready_mode = READY_ALWAYS;
+  ready_mode_t result_ready_mode = READY_ALWAYS;
+  int ready_percent = 50;
+  int burst_on = 0;
+  int burst_off = 0;
+  int point_run = 0;
+  bit point_run_on = 1'b1;
+  int result_run = 0;
+  bit result_run_on = 1'b1;
+  bit point_stalled = 1'b0;
+  logic [128:0] point_held;
+  bit result_stalled = 1'b0;
+  logic [127:0] result_held;
+
+  function automatic bit next_ready(ready_mode_t mode, inout int run, inout bit run_on);
+    case (mode)
+      READY_ALWAYS: return 1'b1;
+      READY_RANDOM: return random_range(0, 99) < ready_percent;
+      READY_BURSTS: begin
+        if (run <= 0) begin
+          run_on = !run_on;
+          run = run_on ? random_range(1, burst_on) : random_range(1, burst_off);
+        end
+        run--;
+        return run_on;
+      end
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    if (cycle > 1 && !rst_n && (m_axis_tvalid || res_valid)) begin
+      fail($sformatf("output valid while rst_n is low (points %0d, result %0d)", m_axis_tvalid, res_valid));
+    end
+    if (rst_n && point_stalled && !(m_axis_tvalid && {m_axis_tlast, m_axis_tdata} == point_held)) begin
+      fail("m_axis changed or dropped before its transfer");
+    end
+    if (rst_n && result_stalled && !(res_valid && res_data == result_held)) begin
+      fail("res_data changed or res_valid dropped before its transfer");
+    end
+    if (m_axis_tvalid && m_axis_tready) begin
+      observe_point({m_axis_tlast, m_axis_tdata});
+    end
+    if (res_valid && !result_offered) begin
+      result_offer_cycle = cycle;
+      result_offered = 1'b1;
+    end
+    if (res_valid && res_ready) begin
+      observe_result(res_data);
+      result_offered = 1'b0;
+    end
+    if (!rst_n) begin
+      result_offered = 1'b0;
+    end
+    point_stalled <= rst_n && m_axis_tvalid && !m_axis_tready;
+    point_held <= {m_axis_tlast, m_axis_tdata};
+    result_stalled <= rst_n && res_valid && !res_ready;
+    result_held <= res_data;
+    m_axis_tready <= next_ready(point_ready_mode, point_run, point_run_on);
+    res_ready <= next_ready(result_ready_mode, result_run, result_run_on);
+  end
+
+  // snapshots wait at most the window before they are resolved
+  always @(posedge clk) begin
+    if (start_pending && $realtime > frame_start_time + SNAPSHOT_WINDOW) begin
+      resolve_start();
+    end
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle - last_progress > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no transfer for %0d cycles", WATCHDOG_CYCLES));
+      -> abort_run;
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run longer than %0d cycles", cycle_limit));
+      -> abort_run;
+    end
+  end
+
+  // fabric reset rules at the AHB port, once the reset has acted
+  int hclk_edges = 0;
+
+  always @(posedge hclk) begin
+    hclk_edges <= hclk_edges + 1;
+    if (hclk_edges > 1 && !hresetn && (!hreadyout || hresp)) begin
+      fail($sformatf("hreadyout %0d hresp %0d while hresetn is low", hreadyout, hresp));
+    end
+  end
+
+  // AHB-Lite master
+
+  event ahb_address_taken;
+  int ahb_wait_cycles = 0;
+  table_state_t table_state = TABLE_UNKNOWN;
+  bit core_reset_window = 1'b0;
+
+  // The master drives between a falling and a rising edge and samples at the rising edge.
+  // A process resumed by a rising edge can have its own assignments seen by the block at
+  // that same edge in this simulator, so nothing is driven at a rising edge.
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, output logic [31:0] read_data,
+                              output ahb_status_t status);
+    int waited;
+    bit error_first;
+    read_data = '0;
+    status = AHB_HANG;
+    if (hclk) @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = write;
+    hsize = size;
+
+    // address phase
+    waited = 0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        status = AHB_CUT;
+        return;
+      end
+      if (hreadyout) break;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AHB address phase at %h never taken", address));
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        return;
+      end
+    end
+    -> ahb_address_taken;
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = 2'b00;
+    hwdata = data;
+
+    // data phase
+    waited = 0;
+    error_first = 1'b0;
+    forever begin
+      @(posedge hclk);
+      if (!hresetn) begin
+        status = AHB_CUT;
+        return;
+      end
+      if (hreadyout) begin
+        if (hresp && !error_first) fail($sformatf("error response at %h without its first cycle", address));
+        if (!hresp && error_first) fail($sformatf("error response at %h ended with hresp low", address));
+        status = hresp ? AHB_ERROR : AHB_OKAY;
+        read_data = hrdata;
+        ahb_wait_cycles = waited;
+        last_progress = cycle;
+        return;
+      end
+      error_first = hresp;
+      waited++;
+      if (waited > 400) begin
+        fail($sformatf("AHB transfer at %h hangs", address));
+        return;
+      end
+    end
+  endtask
+
+  function automatic logic [31:0] config_mask(logic [11:0] address);
+    case (address)
+      ADDRESS_HYPOTHESES: return 32'h7F;
+      ADDRESS_PASSES: return 32'hF;
+      ADDRESS_SEED: return 32'hFFFF_FFFF;
+      ADDRESS_RSHIFT: return 32'hF;
+      ADDRESS_MOVE_THRESHOLD: return 32'hFFFF;
+      ADDRESS_PIVOT_SHIFT: return 32'h1F;
+      ADDRESS_T_FRAME: return 32'hFFFF;
+      ADDRESS_OPTIONS: return 32'h1;
+      ADDRESS_IRQ_ENABLE: return 32'h3F;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic logic [31:0] config_read(logic [11:0] address);
+    case (address)
+      ADDRESS_ID: return ID_VALUE;
+      ADDRESS_HYPOTHESES: return 32'(fabric_config.hypotheses);
+      ADDRESS_PASSES: return 32'(fabric_config.passes);
+      ADDRESS_SEED: return fabric_config.seed;
+      ADDRESS_RSHIFT: return 32'(fabric_config.rshift);
+      ADDRESS_MOVE_THRESHOLD: return 32'(fabric_config.move_threshold);
+      ADDRESS_PIVOT_SHIFT: return 32'(fabric_config.pivot_shift);
+      ADDRESS_T_FRAME: return 32'(fabric_config.t_frame);
+      ADDRESS_OPTIONS: return 32'(fabric_config.history);
+      ADDRESS_IRQ_ENABLE: return 32'(irq_enable);
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic void fabric_reset_model();
+    fabric_config = reset_config();
+    irq_enable = '0;
+    irq_expected = '0;
+    irq_uncertain = '1;
+    config_record();
+  endfunction
+
+  // effects of a finished write on the bench's view of the block
+  function automatic void note_write(logic [11:0] address, logic [31:0] data, ahb_status_t status);
+    if (status != AHB_OKAY) begin
+      if (address >= ADDRESS_TABLE && address < 12'h600 && status == AHB_ERROR) begin
+        if (!core_reset_window) irq_expected[IRQ_TABLE] = 1'b1;
+      end
+      return;
+    end
+    case (address)
+      ADDRESS_HYPOTHESES: fabric_config.hypotheses = data[6:0];
+      ADDRESS_PASSES: fabric_config.passes = data[3:0];
+      ADDRESS_SEED: fabric_config.seed = data;
+      ADDRESS_RSHIFT: fabric_config.rshift = data[3:0];
+      ADDRESS_MOVE_THRESHOLD: fabric_config.move_threshold = data[15:0];
+      ADDRESS_PIVOT_SHIFT: fabric_config.pivot_shift = data[4:0];
+      ADDRESS_T_FRAME: fabric_config.t_frame = data[15:0];
+      ADDRESS_OPTIONS: fabric_config.history = data[0];
+      ADDRESS_IRQ_ENABLE: irq_enable = data[5:0];
+      ADDRESS_IRQ_STATUS: begin
+        irq_expected &= ~data[5:0];
+        irq_uncertain &= ~data[5:0];
+      end
+      ADDRESS_COMMAND: begin
+        if (table_state == TABLE_OPEN && data[1]) table_state = TABLE_CLOSED;
+        else if (table_state == TABLE_CLOSED && data[0]) table_state = TABLE_OPENING;
+        else if (table_state == TABLE_UNKNOWN) table_state = TABLE_UNKNOWN;
+      end
+      default: begin
+        if (address >= ADDRESS_TABLE && address < 12'h600) begin
+          apply_table(int'((address - ADDRESS_TABLE) >> 2), data[7:0]);
+        end
+      end
+    endcase
+    config_record();
+  endfunction
+
+  function automatic bit core_address(logic [11:0] address);
+    return (address >= ADDRESS_COMMAND && address <= ADDRESS_FRAME_CYCLES)
+        || (address >= ADDRESS_TABLE && address < 12'h600);
+  endfunction
+
+  // Every transfer runs in this one process. Called from each test step instead, the
+  // master's body is copied into every call site and the bench takes minutes to build.
+  bit bus_request = 1'b0;
+  bit bus_write = 1'b0;
+  bit bus_noted = 1'b0;
+  check_t bus_check = CHECK_NONE;
+  logic [31:0] bus_expected = '0;
+  string bus_what = "";
+  logic [11:0] bus_address = '0;
+  logic [31:0] bus_data = '0;
+  logic [2:0] bus_size = 3'd2;
+  logic [31:0] bus_read_data = '0;
+  ahb_status_t bus_status = AHB_OKAY;
+
+  initial begin
+    forever begin
+      wait (bus_request);
+      ahb_transfer(bus_write, bus_address, bus_data, bus_size, bus_read_data, bus_status);
+      if (bus_noted && bus_status == AHB_ERROR && core_reset_window && core_address(bus_address)) begin
+        irq_expected[IRQ_CORE_RESET] = 1'b1;
+      end
+      case (bus_check)
+        CHECK_OKAY: begin
+          if (bus_status != AHB_OKAY) begin
+            fail($sformatf("%s of %h at %h ended with %s", bus_write ? "write" : "read", bus_data,
+                           bus_address, bus_status.name()));
+          end
+        end
+        CHECK_VALUE: begin
+          if (bus_status != AHB_OKAY) begin
+            fail($sformatf("%s: read of %h ended with %s", bus_what, bus_address, bus_status.name()));
+          end else if (bus_read_data !== bus_expected) begin
+            fail($sformatf("%s: register %h reads %h, expected %h", bus_what, bus_address, bus_read_data,
+                           bus_expected));
+          end
+        end
+        CHECK_TABLE: begin
+          if (table_state == TABLE_OPEN && bus_status != AHB_OKAY && !core_reset_window) begin
+            fail($sformatf("table write at %h refused in the table-load state (%s)", bus_address,
+                           bus_status.name()));
+          end
+          if (table_state == TABLE_CLOSED && bus_status != AHB_ERROR) begin
+            fail($sformatf("table write at %h outside the table-load state ended with %s", bus_address,
+                           bus_status.name()));
+          end
+        end
+        default: ;
+      endcase
+      if (bus_noted && bus_write) note_write(bus_address, bus_data, bus_status);
+      bus_request = 1'b0;
+    end
+  end
+
+  task automatic bus_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              input logic [2:0] size, input bit noted,
+                              output logic [31:0] read_data, output ahb_status_t status,
+                              input check_t check = CHECK_NONE, input logic [31:0] expected = '0,
+                              input string what = "");
+    bus_check = check;
+    bus_expected = expected;
+    bus_what = what;
+    bus_write = write;
+    bus_address = address;
+    bus_data = data;
+    bus_size = size;
+    bus_noted = noted;
+    bus_request = 1'b1;
+    wait (!bus_request);
+    read_data = bus_read_data;
+    status = bus_status;
+  endtask
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data, output ahb_status_t status);
+    bus_transfer(write, address, data, 3'd2, 1'b1, read_data, status);
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    ahb_status_t status;
+    bus_transfer(1'b1, address, data, 3'd2, 1'b1, ignored, status, CHECK_OKAY);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] data);
+    ahb_status_t status;
+    bus_transfer(1'b0, address, 32'h0, 3'd2, 1'b1, data, status, CHECK_OKAY);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] expected, string what);
+    logic [31:0] seen;
+    ahb_status_t status;
+    bus_transfer(1'b0, address, 32'h0, 3'd2, 1'b1, seen, status, CHECK_VALUE, expected, what);
+  endtask
+
+  task automatic write_config(config_t value);
+    reg_write(ADDRESS_HYPOTHESES, 32'(value.hypotheses));
+    reg_write(ADDRESS_PASSES, 32'(value.passes));
+    reg_write(ADDRESS_SEED, value.seed);
+    reg_write(ADDRESS_RSHIFT, 32'(value.rshift));
+    reg_write(ADDRESS_MOVE_THRESHOLD, 32'(value.move_threshold));
+    reg_write(ADDRESS_PIVOT_SHIFT, 32'(value.pivot_shift));
+    reg_write(ADDRESS_T_FRAME, 32'(value.t_frame));
+    reg_write(ADDRESS_OPTIONS, 32'(value.history));
+  endtask
+
+  task automatic check_config_registers(string what);
+    logic [11:0] addresses [10];
+    addresses = '{ADDRESS_ID, ADDRESS_HYPOTHESES, ADDRESS_PASSES, ADDRESS_SEED, ADDRESS_RSHIFT,
+                  ADDRESS_MOVE_THRESHOLD, ADDRESS_PIVOT_SHIFT, ADDRESS_T_FRAME, ADDRESS_OPTIONS,
+                  ADDRESS_IRQ_ENABLE};
+    foreach (addresses[i]) begin
+      reg_expect(addresses[i], config_read(addresses[i]), what);
+    end
+  endtask
+
+  // table access
+
+  task automatic table_write(int entry, logic [7:0] value, output ahb_status_t status);
+    logic [31:0] ignored;
+    bus_transfer(1'b1, ADDRESS_TABLE + 12'(entry * 4), {24'h0, value}, 3'd2, 1'b1, ignored, status,
+                 CHECK_TABLE);
+  endtask
+
+  // a core reset clears the table, so only entries that differ are written
+  task automatic load_table(logic [7:0] values [128], bit every_entry = 1'b0);
+    ahb_status_t status;
+    for (int i = 0; i < 128; i++) begin
+      if (every_entry || worlds.size() != 1 || worlds[0].weights[i] != values[i]) begin
+        table_write(i, values[i], status);
+      end
+    end
+  endtask
+
+  task automatic wait_table_open();
+    logic [31:0] status_value;
+    for (int i = 0; i < 2000; i++) begin
+      reg_read(ADDRESS_STATUS, status_value);
+      if (status_value[0]) begin
+        table_state = TABLE_OPEN;
+        return;
+      end
+      repeat (8) @(posedge hclk);
+    end
+    fail("the table-load state was never entered");
+  endtask
+
+  task automatic commit_table();
+    reg_write(ADDRESS_COMMAND, COMMAND_COMMIT);
+    table_state = TABLE_CLOSED;
+  endtask
+
+  task automatic reload_table(logic [7:0] values [128]);
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+    wait_table_open();
+    load_table(values);
+    commit_table();
+  endtask
+
+  // waiting
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  bit quiet_request = 1'b0;
+
+  initial begin
+    int waited;
+    forever begin
+      wait (quiet_request);
+      waited = 0;
+      while (source_beats.size() > 0 || s_axis_tvalid || frame_in_flight || start_pending
+             || outputs_pending()) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 300000) begin
+          fail($sformatf("outputs still missing after %0d cycles: %0d points, %0d results",
+                         waited, worlds[0].expected_points.size(), worlds[0].expected_results.size()));
+          -> abort_run;
+          #1;
+        end
+      end
+      repeat (40) @(posedge hclk);
+      quiet_request = 1'b0;
+    end
+  end
+
+  task automatic wait_quiet();
+    quiet_request = 1'b1;
+    wait (!quiet_request);
+  endtask
+
+  task automatic wait_results(int count, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (results_out < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("result %0d never arrived", count));
+        -> abort_run;
+        #1;
+      end
+    end
+  endtask
+
+  task automatic wait_frames_started(int count, int limit = 200000);
+    int waited;
+    waited = 0;
+    while (frames_started < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("frame %0d never started", count));
+        -> abort_run;
+        #1;
+      end
+    end
+  endtask
+
+  // register checks at quiet times
+
+  task automatic check_core_registers(string what);
+    logic [31:0] expected;
+    if (worlds.size() != 1) begin
+      fail($sformatf("%s: %0d reference worlds still open", what, worlds.size()));
+    end
+    reg_expect(ADDRESS_FRAME_COUNT, 32'(worlds[0].frame_count), what);
+    expected = {16'(worlds[0].last_velocity[1]), 16'(worlds[0].last_velocity[0])};
+    reg_expect(ADDRESS_VELOCITY_XY, expected, what);
+    reg_expect(ADDRESS_VELOCITY_Z, {16'h0, 16'(worlds[0].last_velocity[2])}, what);
+  endtask
+
+  task automatic check_irq(string what, bit clear = 1'b1);
+    logic [31:0] seen;
+    logic [5:0] known;
+    reg_read(ADDRESS_IRQ_STATUS, seen);
+    known = ~irq_uncertain;
+    if ((seen[5:0] & known) != (irq_expected & known) || seen[31:6] != 0) begin
+      fail($sformatf("%s: IRQ_STATUS %h, expected %h (bits %h unknown)", what, seen, irq_expected, irq_uncertain));
+    end
+    @(posedge hclk);
+    if (irq != |(seen[5:0] & irq_enable)) begin
+      fail($sformatf("%s: irq %0d with status %h and enable %h", what, irq, seen, irq_enable));
+    end
+    if (clear) begin
+      reg_write(ADDRESS_IRQ_STATUS, 32'h3F);
+      irq_expected = '0;
+      irq_uncertain = '0;
+      reg_expect(ADDRESS_IRQ_STATUS, 32'h0, {what, " after clear"});
+      @(posedge hclk);
+      if (irq) fail($sformatf("%s: irq high after clear", what));
+    end
+  endtask
+
+  // bring-up
+
+  task automatic bring_up(realtime reset_length, config_t value, logic [7:0] values [128]);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #(reset_length);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (6) @(posedge hclk);
+    write_config(value);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+    reg_expect(ADDRESS_STATUS, 32'h1, "status after reset");
+    table_state = TABLE_OPEN;
+    load_table(values);
+    commit_table();
+    reg_expect(ADDRESS_STATUS, 32'h2, "status after commit");
+  endtask
+
+  function automatic void bench_reset_state();
+    monoceros_model first;
+    first = new();
+    worlds.delete();
+    worlds.push_back(first);
+    fabric_config = reset_config();
+    config_record();
+    irq_expected = '0;
+    irq_uncertain = '0;
+  endfunction
+
+  // core reset for exactly the minimum length, asserted between clock edges
+  int beats_at_reset = 0;
+
+  task automatic pulse_core_reset(realtime length);
+    clear_of_edges();
+    rst_n = 1'b0;
+    beats_at_reset = beats_in;
+    model_core_reset();
+    core_reset_window = 1'b1;
+    table_state = TABLE_OPEN;
+    #(length);
+    clear_of_edges();
+    rst_n = 1'b1;
+  endtask
+
+  realtime fabric_release_time = 0.0;
+
+  task automatic pulse_fabric_reset(realtime length);
+    clear_of_edges();
+    hresetn = 1'b0;
+    fabric_reset_model();
+    #(length);
+    clear_of_edges();
+    hresetn = 1'b1;
+    fabric_release_time = $realtime;
+  endtask
+
+  // the fabric reset ends at the second rising edge of hclk after its pin rises
+  task automatic wait_fabric_reset_end(realtime released);
+    realtime first_rise;
+    realtime ready_at;
+    first_rise = HCLK_PHASE + HCLK_PERIOD / 2.0;
+    first_rise = first_rise + HCLK_PERIOD * $ceil((released - first_rise) / HCLK_PERIOD);
+    if (first_rise <= released) first_rise = first_rise + HCLK_PERIOD;
+    ready_at = first_rise + HCLK_PERIOD + 0.3;
+    if ($realtime < ready_at) #(ready_at - $realtime);
+  endtask
+
+  // runs
+
+  // reset edges are kept away from both clocks' rising edges
+  function automatic real edge_distance(realtime now);
+    real phase;
+    real distance;
+    phase = now - clk_period / 2.0;
+    phase = phase - $floor(phase / clk_period) * clk_period;
+    distance = (phase < clk_period - phase) ? phase : clk_period - phase;
+    phase = now - HCLK_PHASE - HCLK_PERIOD / 2.0;
+    phase = phase - $floor(phase / HCLK_PERIOD) * HCLK_PERIOD;
+    if (phase < distance) distance = phase;
+    if (HCLK_PERIOD - phase < distance) distance = HCLK_PERIOD - phase;
+    return distance;
+  endfunction
+
+  task automatic clear_of_edges();
+    while (edge_distance($realtime) < 0.05) #0.07;
+  endtask
+
+  task automatic settle_between_edges();
+    @(posedge hclk);
+    #(random_real(0.2, 0.5));
+    clear_of_edges();
+  endtask
+
+  function automatic monoceros_model predict(logic [127:0] beats [$]);
+    monoceros_model trial;
+    trial = worlds[0].copy();
+    trial.start_frame(fabric_config);
+    trial.finish_frame(beats);
+    return trial;
+  endfunction
+
+  task automatic send_and_wait(logic [127:0] beats [$]);
+    send_frame(beats);
+    wait_quiet();
+  endtask
+
+  function automatic longint largest_period(int first);
+    longint largest;
+    largest = 0;
+    for (int i = first + 1; i < result_cycle.size(); i++) begin
+      if (result_cycle[i] - result_cycle[i - 1] > largest) largest = result_cycle[i] - result_cycle[i - 1];
+    end
+    return largest;
+  endfunction
+
+  task automatic run_workload();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    longint period;
+    logic [31:0] turnaround;
+    logic [31:0] frame_cycles;
+
+    value = reset_config();
+    value.seed = 32'h5EED_0001;
+    bring_up(50.0, value, table_cauchy);
+    scene_noise = 3;
+    for (int f = 0; f < 3; f++) begin
+      velocity_of(1600 + 40 * f, 120 - 30 * f, 8 * f - 12, velocity);
+      make_frame(1024, velocity, beats);
+      send_frame(beats);
+    end
+    wait_quiet();
+
+    period = largest_period(0);
+    reg_read(ADDRESS_TURNAROUND, turnaround);
+    reg_read(ADDRESS_FRAME_CYCLES, frame_cycles);
+    $display("FIGURE frame_cycles %0d", period);
+    $display("FIGURE turnaround_cycles %0d", turnaround[15:0]);
+    if (results_out != 3) fail($sformatf("%0d results for 3 frames", results_out));
+    if (period > 14500) fail($sformatf("frame period %0d cycles exceeds 14500", period));
+    if (turnaround[15:0] == 0 || turnaround[15:0] > 96 || turnaround[31:16] != 0) begin
+      fail($sformatf("TURNAROUND reads %0d, expected 1 to 96", turnaround));
+    end
+    if (frame_cycles > last_frame_cycles + 8 || frame_cycles + 8 < last_frame_cycles) begin
+      fail($sformatf("FRAME_CYCLES reads %0d, measured %0d at the ports", frame_cycles, last_frame_cycles));
+    end
+    check_core_registers("workload");
+    check_irq("workload");
+  endtask
+
+  // T_FRAME changes between frames, so the history pass must take it from its own frame
+  task automatic run_partial();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    longint start;
+    logic [15:0] periods [2];
+
+    value = reset_config();
+    value.hypotheses = 7'd4;
+    value.passes = 4'd1;
+    value.seed = 32'hC0FF_EE01;
+    bring_up(50.0, value, table_cauchy);
+    periods = '{16'd3277, 16'd6554};
+    start = cycle;
+    for (int f = 0; f < 2; f++) begin
+      if (f > 0) begin
+        wait_quiet();
+        reg_write(ADDRESS_T_FRAME, 32'(periods[f]));
+      end
+      while (cycle < start + 14500 * f) @(posedge clk);
+      velocity_of(1280 + 200 * f, -300, 20, velocity);
+      make_frame(256, velocity, beats);
+      send_frame(beats);
+    end
+    wait_quiet();
+    check_core_registers("partial");
+    check_irq("partial");
+  endtask
+
+  task automatic run_idle();
+    config_t value;
+
+    value = reset_config();
+    value.hypotheses = 7'd32;
+    value.passes = 4'd2;
+    value.seed = 32'h1D1E_0003;
+    value.rshift = 4'd3;
+    value.move_threshold = 16'd80;
+    value.pivot_shift = 5'd10;
+    value.t_frame = 16'd4000;
+    bring_up(50.0, value, table_cauchy);
+    check_config_registers("idle");
+    reg_expect(ADDRESS_STATUS, 32'h2, "idle status");
+    check_core_registers("idle");
+    check_irq("idle");
+    for (int i = 0; i < 2500; i++) begin
+      @(posedge clk);
+      if (irq) fail("irq high while idle");
+    end
+    if (beats_in != 0 || points_out != 0 || results_out != 0) fail("transfers while idle");
+    check_config_registers("idle end");
+  endtask
+
+  task automatic run_limits();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    int standstill [3];
+    int fast [3];
+    monoceros_model trial;
+    int first;
+    longint period;
+    int formula;
+    int bound;
+
+    value = reset_config();
+    value.hypotheses = 7'd8;
+    value.passes = 4'd1;
+    bring_up(50.0, value, table_cauchy);
+    velocity_of(1200, -200, 40, velocity);
+
+    // one, two and three detections
+    for (int count = 1; count <= 3; count++) begin
+      make_frame(count, velocity, beats);
+      send_and_wait(beats);
+    end
+
+    // a seed equal to the frame count gives a zero start
+    reg_write(ADDRESS_SEED, 32'(worlds[0].frame_count));
+    make_frame(100, velocity, beats);
+    send_and_wait(beats);
+    reg_write(ADDRESS_SEED, 32'h0BAD_5EED);
+
+    // hypothesis counts off the lane multiple, clamped, and no refinement
+    reg_write(ADDRESS_HYPOTHESES, 13);
+    reg_write(ADDRESS_PASSES, 2);
+    make_frame(100, velocity, beats);
+    send_and_wait(beats);
+    reg_write(ADDRESS_HYPOTHESES, 0);
+    make_frame(100, velocity, beats);
+    send_and_wait(beats);
+    reg_write(ADDRESS_HYPOTHESES, 100);
+    make_frame(24, velocity, beats);
+    send_and_wait(beats);
+
+    // one geometry at standstill and at 60 m/s
+    reg_write(ADDRESS_HYPOTHESES, 1);
+    reg_write(ADDRESS_PASSES, 0);
+    velocity_of(0, 0, 0, standstill);
+    velocity_of(7680, 0, 0, fast);
+    for (int speed = 0; speed < 2; speed++) begin
+      beats.delete();
+      beats.push_back(detection_at(-0.8, -0.2, (speed == 0) ? standstill : fast, 0, 0));
+      beats.push_back(detection_at(0.0, 0.4, (speed == 0) ? standstill : fast, 0, 0));
+      beats.push_back(detection_at(0.8, -0.2, (speed == 0) ? standstill : fast, 0, 0));
+      trial = predict(beats);
+      if (!trial.info_valid) fail("bench: the two-speed geometry is not valid in the model");
+      send_and_wait(beats);
+    end
+
+    // a singular frame of three
+    beats.delete();
+    for (int i = 0; i < 3; i++) begin
+      beats.push_back(detection_at(0.6 * i - 0.6, 0.0, velocity, 0, 0));
+    end
+    trial = predict(beats);
+    if (trial.info_valid) fail("bench: the flat frame of three is valid in the model");
+    send_and_wait(beats);
+
+    // 200 detections with every cz zero after a valid frame
+    reg_write(ADDRESS_HYPOTHESES, 8);
+    reg_write(ADDRESS_PASSES, 1);
+    make_frame(60, velocity, beats);
+    send_and_wait(beats);
+    reg_write(ADDRESS_HYPOTHESES, 16);
+    reg_write(ADDRESS_PASSES, 4);
+    scene_flat = 1'b1;
+    make_frame(200, velocity, beats);
+    scene_flat = 1'b0;
+    trial = predict(beats);
+    if (trial.info_valid_hypotheses != 0) fail("bench: a flat frame has valid hypotheses in the model");
+    send_and_wait(beats);
+    check_core_registers("flat frame");
+
+    // a refinement solve that fails after a good one
+    reg_write(ADDRESS_RSHIFT, 0);
+    reg_write(ADDRESS_PASSES, 2);
+    reg_write(ADDRESS_HYPOTHESES, 16);
+    reload_table(table_narrow);
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      velocity_of(random_range(-900, 900), random_range(-300, 300), 0, standstill);
+      beats.delete();
+      for (int i = 0; i < 37; i++) begin
+        beats.push_back(detection_at(random_real(-1.1, 1.1), 0.0, standstill, 0, 0));
+      end
+      standstill[2] = 60;
+      beats.insert(random_range(0, 37), detection_at(random_real(-1.0, 1.0), 0.5, standstill, 0, 0));
+      standstill[2] = 0;
+      beats.insert(random_range(0, 38), detection_at(random_real(-1.0, 1.0), 0.5, standstill, 0, 0));
+      beats.insert(random_range(0, 39), detection_at(random_real(-1.0, 1.0), -0.5, standstill, 0, 0));
+      trial = predict(beats);
+      if (trial.info_refine_failed && trial.info_passes >= 1) break;
+    end
+    if (!(trial.info_refine_failed && trial.info_passes >= 1)) begin
+      fail("bench: no frame found whose refinement fails after a good pass");
+    end
+    send_and_wait(beats);
+    reload_table(table_cauchy);
+    reg_write(ADDRESS_RSHIFT, 4);
+
+    // full and overfull frames
+    reg_write(ADDRESS_HYPOTHESES, 1);
+    reg_write(ADDRESS_PASSES, 0);
+    make_frame(1024, velocity, beats);
+    send_frame(beats);
+    make_frame(1100, velocity, beats);
+    send_and_wait(beats);
+
+    // clamped fields
+    make_frame(24, velocity, beats);
+    beats[3][27:16] = 12'h7FF;
+    beats[5][39:28] = 12'h800;
+    beats[8][51:40] = 12'd1500;
+    beats[9][27:16] = 12'h401;
+    beats[12][15:0] = 16'h8000;
+    beats[20][51:40] = 12'hBFF;
+    send_and_wait(beats);
+    check_irq("limits");
+
+    // N = 256, H = 64, K = 4 back to back
+    reg_write(ADDRESS_HYPOTHESES, 64);
+    reg_write(ADDRESS_PASSES, 4);
+    first = results_out;
+    for (int f = 0; f < 2; f++) begin
+      velocity_of(900 + 100 * f, 50, -20, velocity);
+      make_frame(256, velocity, beats);
+      send_frame(beats);
+    end
+    wait_quiet();
+    period = largest_period(first);
+    formula = 256 * (8 + 4 + 2);
+    bound = 256 * (8 + 4 + 1) + 1188;
+    $display("FIGURE n256_frame_cycles %0d", period);
+    $display("FIGURE n256_formula_cycles %0d", formula);
+    if (period > bound) begin
+      fail($sformatf("N = 256 frame period %0d cycles exceeds %0d (formula %0d)", period, bound, formula));
+    end
+    check_core_registers("limits");
+  endtask
+
+  task automatic run_backpressure();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    int sizes [7];
+
+    value = reset_config();
+    value.hypotheses = 7'd16;
+    value.passes = 4'd2;
+    value.seed = 32'hBAC4_0001;
+    bring_up(50.0, value, table_cauchy);
+    source_gap_percent = 30;
+    point_ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    result_ready_mode = READY_BURSTS;
+    burst_on = 3;
+    burst_off = 400;
+    sizes = '{200, 40, 400, 5, 200, 80, 150};
+    for (int f = 0; f < 7; f++) begin
+      if (f == 3) begin
+        wait_quiet();
+        point_ready_mode = READY_BURSTS;
+        result_ready_mode = READY_RANDOM;
+        burst_on = 20;
+        burst_off = 300;
+        ready_percent = 10;
+        reg_write(ADDRESS_OPTIONS, 0);
+      end
+      if (f == 5) begin
+        wait_quiet();
+        reg_write(ADDRESS_OPTIONS, 1);
+        point_ready_mode = READY_RANDOM;
+        ready_percent = 85;
+        source_gap_percent = 5;
+      end
+      velocity_of(1000 - 150 * f, 200, 0, velocity);
+      make_frame(sizes[f], velocity, beats);
+      send_frame(beats);
+    end
+    wait_quiet();
+    check_core_registers("backpressure");
+    check_irq("backpressure");
+  endtask
+
+  task automatic run_ahb();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    logic [31:0] seen;
+    ahb_status_t status;
+    logic [11:0] unlisted [5];
+    logic [7:0] table_steep [128];
+    int started;
+    int target;
+
+    // reset values and decoding
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    #50.0;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (6) @(posedge hclk);
+    check_config_registers("reset values");
+    reg_expect(ADDRESS_IRQ_STATUS, 32'h0, "reset value");
+    reg_expect(ADDRESS_STATUS, 32'h1, "status after reset");
+    reg_expect(ADDRESS_FRAME_COUNT, 32'h0, "frame count after reset");
+    unlisted = '{12'h030, 12'h05C, 12'h3FC, 12'h600, 12'hFFC};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 32'hFFFF_FFFF);
+      reg_expect(unlisted[i], 32'h0, "unlisted address");
+    end
+    reg_expect(ADDRESS_TABLE + 12'h10, 32'h0, "table read");
+    bus_transfer(1'b1, ADDRESS_SEED, 32'h1234_5678, 3'd0, 1'b0, seen, status);
+    if (status != AHB_ERROR) fail($sformatf("byte write ended with %s", status.name()));
+    bus_transfer(1'b0, ADDRESS_SEED, 32'h0, 3'd1, 1'b0, seen, status);
+    if (status != AHB_ERROR) fail($sformatf("halfword read ended with %s", status.name()));
+    bus_transfer(1'b1, ADDRESS_SEED + 12'h2, 32'h1234_5678, 3'd2, 1'b0, seen, status);
+    if (status != AHB_ERROR) fail($sformatf("unaligned write ended with %s", status.name()));
+    bus_transfer(1'b1, ADDRESS_TABLE + 12'h1, 32'h55, 3'd2, 1'b0, seen, status);
+    if (status != AHB_ERROR) fail($sformatf("unaligned table write ended with %s", status.name()));
+    reg_expect(ADDRESS_SEED, 32'h0, "seed after refused writes");
+    reg_write(ADDRESS_HYPOTHESES, 32'hFFFF_FFFF);
+    reg_write(ADDRESS_PIVOT_SHIFT, 32'hFFFF_FFFF);
+    reg_write(ADDRESS_OPTIONS, 32'hFFFF_FFFE);
+    check_config_registers("register widths");
+
+    // configuration and table
+    value = reset_config();
+    value.hypotheses = 7'd24;
+    value.passes = 4'd3;
+    value.seed = 32'hA4B0_0001;
+    write_config(value);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+    table_state = TABLE_OPEN;
+    load_table(table_cauchy);
+    commit_table();
+    reg_expect(ADDRESS_STATUS, 32'h2, "status after commit");
+
+    // COMMAND while idle
+    reg_write(ADDRESS_COMMAND, COMMAND_COMMIT);
+    repeat (20) @(posedge hclk);
+    reg_expect(ADDRESS_STATUS, 32'h2, "commit while closed");
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+    wait_table_open();
+    reg_expect(ADDRESS_STATUS, 32'h3, "open while idle");
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+    repeat (20) @(posedge hclk);
+    reg_expect(ADDRESS_STATUS, 32'h3, "open while open");
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN | COMMAND_COMMIT);
+    table_state = TABLE_CLOSED;
+    repeat (20) @(posedge hclk);
+    reg_expect(ADDRESS_STATUS, 32'h2, "both bits while open");
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN | COMMAND_COMMIT);
+    wait_table_open();
+    commit_table();
+    table_write(7, 8'h11, status);
+    check_irq("table write while closed");
+
+    // table writes and COMMAND.open during a frame
+    for (int i = 0; i < 128; i++) begin
+      table_steep[i] = 8'(round_real(255.0 / (1.0 + (real'(i) / 3.0) ** 2)));
+    end
+    reg_write(ADDRESS_HYPOTHESES, 8);
+    reg_write(ADDRESS_PASSES, 1);
+    velocity_of(1500, 100, 0, velocity);
+    make_frame(400, velocity, beats);
+    send_frame(beats);
+    make_frame(120, velocity, beats);
+    send_frame(beats);
+    started = frames_started;
+    wait_frames_started(started + 1);
+    wait_cycles(100);
+    table_write(3, 8'h22, status);
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+    table_state = TABLE_CLOSED;
+    table_write(4, 8'h33, status);
+    table_state = TABLE_OPENING;
+    wait_table_open();
+    if (frames_started != started + 1) fail("the next frame started before the table-load state");
+    check_irq("refused table writes", 1'b1);
+    load_table(table_steep, 1'b1);
+    wait_cycles(200);
+    if (frames_started != started + 1) fail("a frame started in the table-load state");
+    commit_table();
+    wait_quiet();
+
+    // threshold written during scoring
+    reg_write(ADDRESS_HYPOTHESES, 16);
+    reg_write(ADDRESS_PASSES, 2);
+    make_frame(400, velocity, beats);
+    send_frame(beats);
+    make_frame(100, velocity, beats);
+    send_frame(beats);
+    target = frames_closed + 1;
+    while (frames_closed < target) @(posedge clk);
+    wait_cycles(300);
+    reg_write(ADDRESS_MOVE_THRESHOLD, 20);
+    wait_quiet();
+
+    // short frames after a long one
+    reg_write(ADDRESS_HYPOTHESES, 1);
+    reg_write(ADDRESS_PASSES, 0);
+    make_frame(1024, velocity, beats);
+    send_frame(beats);
+    make_frame(3, velocity, beats);
+    send_frame(beats);
+    make_frame(1, velocity, beats);
+    send_frame(beats);
+    wait_quiet();
+
+    // points held back through the next frame's ingest
+    reg_write(ADDRESS_MOVE_THRESHOLD, 64);
+    reg_write(ADDRESS_HYPOTHESES, 4);
+    reg_write(ADDRESS_PASSES, 1);
+    make_frame(400, velocity, beats);
+    send_frame(beats);
+    make_frame(300, velocity, beats);
+    send_frame(beats);
+    target = frames_closed + 1;
+    while (frames_closed < target) @(posedge clk);
+    reg_write(ADDRESS_MOVE_THRESHOLD, 12);
+    wait_results(results_out + 1);
+    point_ready_mode = READY_LOW;
+    started = beats_in;
+    for (int i = 0; i < 2000 && frames_closed < target + 1; i++) @(posedge clk);
+    note($sformatf("points held for the next frame's ingest: %0d of its beats taken", beats_in - started));
+    point_ready_mode = READY_ALWAYS;
+    wait_quiet();
+
+    // configuration written around frame starts
+    reg_write(ADDRESS_HYPOTHESES, 4);
+    for (int f = 0; f < 6; f++) begin
+      velocity_of(800 + 60 * f, -100, 10, velocity);
+      make_frame(64, velocity, beats);
+      if (f % 2 == 0) begin
+        case (f)
+          0: reg_write(ADDRESS_SEED, 32'h0F0F_0001);
+          2: reg_write(ADDRESS_T_FRAME, 5000);
+          4: reg_write(ADDRESS_RSHIFT, 3);
+          default: reg_write(ADDRESS_HYPOTHESES, 6);
+        endcase
+        send_frame(beats);
+      end else begin
+        started = frames_started;
+        send_frame(beats);
+        wait_frames_started(started + 1);
+        case (f)
+          1: reg_write(ADDRESS_SEED, 32'h0F0F_0002);
+          3: reg_write(ADDRESS_T_FRAME, 2000);
+          5: reg_write(ADDRESS_MOVE_THRESHOLD, 40);
+          default: reg_write(ADDRESS_PASSES, 3);
+        endcase
+      end
+      wait_quiet();
+    end
+
+    // a result waiting at the port
+    check_irq("before a held result");
+    result_ready_mode = READY_LOW;
+    make_frame(50, velocity, beats);
+    send_frame(beats);
+    while (!res_valid) @(posedge clk);
+    wait_cycles(200);
+    reg_read(ADDRESS_STATUS, seen);
+    if (!seen[3]) fail($sformatf("STATUS %h without the result-waiting bit", seen));
+    reg_read(ADDRESS_IRQ_STATUS, seen);
+    if (seen[IRQ_FRAME]) fail("IRQ_STATUS.frame set before the result was taken");
+    result_ready_mode = READY_ALWAYS;
+    wait_quiet();
+    check_core_registers("ahb");
+    check_irq("ahb");
+  endtask
+
+  // rst_n alone in mid-traffic
+  task automatic run_reset_core();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    ahb_status_t status;
+    logic [31:0] seen;
+    int taken;
+
+    value = reset_config();
+    value.hypotheses = 7'd8;
+    value.passes = 4'd2;
+    value.seed = 32'hC04E_0001;
+    bring_up(RESET_MINIMUM, value, table_cauchy);
+    point_ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    result_ready_mode = READY_RANDOM;
+    source_gap_percent = 10;
+
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int f = 0; f < 2; f++) begin
+        velocity_of(1100 + 50 * trial, -80 * f, 15, velocity);
+        make_frame(200, velocity, beats);
+        send_frame(beats);
+      end
+      case (trial)
+        0: wait_cycles(random_range(100, 300));
+        1: begin
+          taken = frames_closed + 1;
+          while (frames_closed < taken) @(posedge clk);
+          wait_cycles(random_range(200, 900));
+        end
+        default: begin
+          taken = results_out + 1;
+          while (results_out < taken) @(posedge clk);
+          wait_cycles(random_range(20, 200));
+        end
+      endcase
+      note($sformatf("core reset %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
+      settle_between_edges();
+      pulse_core_reset(RESET_MINIMUM);
+      taken = beats_at_reset;
+
+      // first cycle after release
+      table_write(0, table_cauchy[0], status);
+      if (status == AHB_CUT || status == AHB_HANG) fail($sformatf("first access after rst_n ended with %s", status.name()));
+      repeat (40) @(posedge hclk);
+      core_reset_window = 1'b0;
+      reg_expect(ADDRESS_STATUS, 32'h1, "status after rst_n");
+      reg_expect(ADDRESS_FRAME_COUNT, 32'h0, "frame count after rst_n");
+      reg_expect(ADDRESS_VELOCITY_XY, 32'h0, "velocity after rst_n");
+      check_config_registers("fabric registers after rst_n");
+      if (beats_in != taken) fail("a detection was taken in the table-load state");
+      load_table(table_cauchy);
+      commit_table();
+      irq_uncertain[IRQ_FRAME] = 1'b1;
+      irq_uncertain[IRQ_INVALID] = 1'b1;
+    end
+    wait_quiet();
+    check_core_registers("reset_core");
+    check_irq("reset_core");
+  endtask
+
+  // hresetn alone in mid-traffic
+  task automatic run_reset_fabric();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    ahb_status_t status;
+    logic [31:0] seen;
+
+    value = reset_config();
+    value.hypotheses = 7'd8;
+    value.passes = 4'd1;
+    value.seed = 32'hFAB0_0001;
+    value.t_frame = 16'd5000;
+    bring_up(RESET_MINIMUM, value, table_cauchy);
+    point_ready_mode = READY_RANDOM;
+    ready_percent = 80;
+    for (int f = 0; f < 6; f++) begin
+      velocity_of(1300 - 40 * f, 60, -10, velocity);
+      make_frame(200, velocity, beats);
+      send_frame(beats);
+    end
+
+    for (int trial = 0; trial < 4; trial++) begin
+      wait_cycles(random_range(300, 1200));
+      settle_between_edges();
+      note($sformatf("fabric reset %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
+      pulse_fabric_reset(RESET_MINIMUM);
+
+      // a transfer before the reset has ended is not seen
+      if (trial == 0) begin
+        bus_transfer(1'b1, ADDRESS_SEED, 32'h7777_0000, 3'd2, 1'b0, seen, status);
+        if (status != AHB_OKAY) fail($sformatf("write during the end of hresetn ended with %s", status.name()));
+      end
+
+      // first cycle after the reset has ended
+      wait_fabric_reset_end(fabric_release_time);
+      case (trial % 4)
+        0: begin
+          reg_access(1'b0, ADDRESS_SEED, 32'h0, seen, status);
+          if (status != AHB_OKAY || seen != 32'h0) begin
+            fail($sformatf("first read after hresetn ended with %s and %h, expected the reset seed", status.name(), seen));
+          end
+        end
+        2: begin
+          reg_access(1'b1, ADDRESS_SEED, 32'h5EED_0000 + trial, seen, status);
+          if (status != AHB_OKAY) fail($sformatf("first write after hresetn ended with %s", status.name()));
+        end
+        default: begin
+          reg_access(1'b0, ADDRESS_FRAME_COUNT, 32'h0, seen, status);
+          if (status != AHB_OKAY) fail($sformatf("first core read after hresetn ended with %s", status.name()));
+        end
+      endcase
+      check_config_registers("after hresetn");
+      write_config(value);
+      reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+    end
+    wait_quiet();
+    check_core_registers("reset_fabric");
+    check_irq("reset_fabric");
+  endtask
+
+  // resets in every cycle of a transfer between the clocks
+  task automatic run_reset_cdc();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    ahb_status_t status;
+    ahb_status_t first_status;
+    logic [31:0] seen;
+    logic [31:0] later;
+    int steps;
+    int kind;
+    realtime offset;
+    realtime access_done;
+    realtime reset_asserted;
+    logic [7:0] table_flat [128];
+
+    // one weight serves every residual, so a frame shows entry 0 alone
+    for (int i = 0; i < 128; i++) table_flat[i] = (i < 4) ? 8'd200 : 8'd0;
+    value = reset_config();
+    value.hypotheses = 7'd2;
+    value.passes = 4'd1;
+    value.rshift = 4'd15;
+    value.seed = 32'hCDC0_0001;
+    bring_up(RESET_MINIMUM, value, table_flat);
+    scene_moving_percent = 10;
+    velocity_of(600, 40, 0, velocity);
+
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+    wait_table_open();
+    reg_read(ADDRESS_STATUS, seen);
+    steps = int'($ceil(real'(ahb_wait_cycles + 3) * HCLK_PERIOD / clk_period));
+    note($sformatf("core register read takes %0d wait states, %0d reset offsets", ahb_wait_cycles, steps));
+
+    // rst_n moves by core cycles, hresetn alone by fabric cycles
+    for (kind = 0; kind < 3; kind++) begin
+      for (int k = 0; k <= ((kind == 1) ? ahb_wait_cycles + 3 : steps); k++) begin
+        offset = 0.1 + k * ((kind == 1) ? HCLK_PERIOD : clk_period);
+        access_done = 0.0;
+        reset_asserted = 0.0;
+        fork
+          begin
+            case (k % 3)
+              0: begin
+                reg_access(1'b1, ADDRESS_TABLE, 32'h0, seen, first_status);
+                access_done = $realtime;
+              end
+              1: reg_access(1'b1, ADDRESS_COMMAND, COMMAND_COMMIT, seen, first_status);
+              default: reg_access(1'b0, ADDRESS_STATUS, 32'h0, seen, first_status);
+            endcase
+          end
+          begin
+            @(ahb_address_taken);
+            #(offset);
+            clear_of_edges();
+            reset_asserted = $realtime;
+            if (kind != 1) begin
+              rst_n = 1'b0;
+              model_core_reset();
+              core_reset_window = 1'b1;
+              table_state = TABLE_OPEN;
+            end
+            if (kind != 0) begin
+              hresetn = 1'b0;
+              fabric_reset_model();
+            end
+            #(RESET_MINIMUM);
+            clear_of_edges();
+            rst_n = 1'b1;
+            hresetn = 1'b1;
+            fabric_release_time = $realtime;
+          end
+        join
+        note($sformatf("reset kind %0d offset %0d: %s", kind, k, first_status.name()));
+        if (kind != 1) begin
+          model_core_reset();
+          table_state = TABLE_OPEN;
+        end
+        if (first_status == AHB_HANG) fail($sformatf("access hangs with a reset at offset %0d", k));
+        if (kind == 0 && first_status == AHB_CUT) fail("rst_n alone cut an AHB transfer");
+        if (k % 3 == 0 && first_status == AHB_CUT) fork_table(0, 8'h0);
+
+        // first cycle after release, or at once after a transfer that outlived the reset
+        if (kind == 0) begin
+          table_write(0, 8'd200, status);
+          for (int retry = 0; retry < 50 && status == AHB_ERROR; retry++) table_write(0, 8'd200, status);
+          if (status != AHB_OKAY) fail($sformatf("table write after rst_n ended with %s", status.name()));
+        end else begin
+          wait_fabric_reset_end(fabric_release_time);
+          reg_access(1'b1, ADDRESS_SEED, value.seed, seen, status);
+          if (status != AHB_OKAY) fail($sformatf("first write after hresetn ended with %s", status.name()));
+          write_config(value);
+          reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+        end
+        repeat (12) @(posedge hclk);
+        core_reset_window = 1'b0;
+
+        // a cut COMMAND is never applied later
+        reg_read(ADDRESS_STATUS, seen);
+        repeat (30) @(posedge hclk);
+        reg_read(ADDRESS_STATUS, later);
+        if (seen != later) fail($sformatf("STATUS changed from %h to %h after the reset", seen, later));
+        if (kind != 1 && later[0] != 1'b1) fail($sformatf("STATUS %h after rst_n, expected the table-load state", later));
+        if (!later[0]) begin
+          table_state = TABLE_CLOSED;
+          reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+          wait_table_open();
+        end
+        table_state = TABLE_OPEN;
+
+        // a cut table write is never applied later
+        if (k % 3 == 0 && access_done > reset_asserted) begin
+          if (kind != 0) table_write(0, 8'd200, status);
+          if (kind != 1) begin
+            for (int i = 1; i < 4; i++) table_write(i, 8'd200, status);
+          end
+          commit_table();
+          make_frame(24, velocity, beats);
+          send_and_wait(beats);
+          reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+          wait_table_open();
+        end
+      end
+    end
+    commit_table();
+    make_frame(40, velocity, beats);
+    send_and_wait(beats);
+    irq_uncertain = '1;
+    check_irq("reset_cdc");
+  endtask
+
+  // both resets together in mid-traffic, from a random start
+  task automatic run_reset_both();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    ahb_status_t status;
+    logic [31:0] seen;
+    int taken;
+
+    value = reset_config();
+    value.hypotheses = 7'd6;
+    value.passes = 4'd2;
+    value.seed = 32'hB07B_0001;
+    bring_up(RESET_MINIMUM, value, table_cauchy);
+    point_ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    source_gap_percent = 20;
+    for (int trial = 0; trial < 3; trial++) begin
+      for (int f = 0; f < 2; f++) begin
+        velocity_of(900 + 70 * f, 120, -30, velocity);
+        make_frame(200, velocity, beats);
+        send_frame(beats);
+      end
+      wait_cycles(random_range(300, 1500));
+      settle_between_edges();
+      note($sformatf("both resets %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
+      rst_n = 1'b0;
+      hresetn = 1'b0;
+      taken = beats_in;
+      model_core_reset();
+      fabric_reset_model();
+      core_reset_window = 1'b1;
+      table_state = TABLE_OPEN;
+      #(RESET_MINIMUM);
+      clear_of_edges();
+      rst_n = 1'b1;
+      hresetn = 1'b1;
+      fabric_release_time = $realtime;
+
+      // first cycle after the resets have ended
+      wait_fabric_reset_end(fabric_release_time);
+      reg_access(1'b1, ADDRESS_HYPOTHESES, 32'(value.hypotheses), seen, status);
+      if (status != AHB_OKAY) fail($sformatf("first write after both resets ended with %s", status.name()));
+      reg_access(1'b0, ADDRESS_STATUS, 32'h0, seen, status);
+      if (status == AHB_OKAY && seen != 32'h1) fail($sformatf("STATUS %h after both resets", seen));
+      repeat (40) @(posedge hclk);
+      core_reset_window = 1'b0;
+      write_config(value);
+      reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+      reg_expect(ADDRESS_STATUS, 32'h1, "status after both resets");
+      reg_expect(ADDRESS_FRAME_COUNT, 32'h0, "frame count after both resets");
+      if (beats_in != taken) fail("a detection was taken in the table-load state");
+      load_table(table_cauchy);
+      commit_table();
+      irq_uncertain = '1;
+    end
+    wait_quiet();
+    check_core_registers("reset_both");
+    check_irq("reset_both");
+  endtask
+
+  // end of run
+
+  event abort_run;
+
+  initial begin
+    @(abort_run);
+    finish_run();
+  end
+
+  task automatic finish_run();
+    if (outputs_pending()) begin
+      fail($sformatf("run ended with %0d points and %0d results still expected",
+                     worlds[0].expected_points.size(), worlds[0].expected_results.size()));
+    end
+    $display("%s: %0d beats in, %0d frames, %0d results (%0d invalid), %0d points, %0d cycles, %0d ambiguous snapshots",
+             test_name, beats_in, frames_closed, results_out, invalid_results, points_out, cycle, ambiguous_snapshots);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", errors);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    int seed;
+    $timeformat(-9, 3, " ns", 12);
+    fill_tables();
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if ($value$plusargs("seed=%d", seed)) begin
+      rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
+    end
+    foreach (test_name[i]) begin
+      rng_state = (rng_state ^ 32'(test_name[i])) * 32'h0100_0193;
+    end
+    if (rng_state == 0) rng_state = 1;
+    bench_reset_state();
+    case (test_name)
+      "workload": run_workload();
+      "partial": run_partial();
+      "idle": run_idle();
+      "limits": run_limits();
+      "backpressure": run_backpressure();
+      "ahb": run_ahb();
+      "reset_core": run_reset_core();
+      "reset_fabric": run_reset_fabric();
+      "reset_cdc": run_reset_cdc();
+      "reset_both": run_reset_both();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
