@@ -83,3 +83,5 @@ ci: function ci-flow early equiv
 # layout picture for the README, drawn by OpenROAD's viewer from the placed DEF
 picture: place
 	PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=doc/images/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+include power/power.mk

@@ -1,0 +1,2 @@
+`verilator_config
+tracing_off -scope "monoceros_activity.tb" -levels 1
