@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": null,
+    "seconds": 25,
     "plusargs": [
       "+test=workload",
       "+test=partial",
@@ -71,8 +71,8 @@
       "+test=ahb",
       "+test=reset_core",
       "+test=reset_fabric",
-      "+test=reset_both",
-      "+test=reset_cdc"
+      "+test=reset_cdc",
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",

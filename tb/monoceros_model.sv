@@ -1,3 +1,5 @@
+`timescale 1ns/1ps
+
 package monoceros_model_pkg;
 
   localparam int FRAME_MAX = 1024;
@@ -47,15 +49,19 @@ package monoceros_model_pkg;
     return quotient;
   endfunction
 
+  int unsigned saturations = 0;
+
   function automatic longint saturate(longint value, int width);
     longint high;
     longint low;
     high = (64'sd1 <<< (width - 1)) - 1;
     low = -(64'sd1 <<< (width - 1));
     if (value > high) begin
+      saturations++;
       return high;
     end
     if (value < low) begin
+      saturations++;
       return low;
     end
     return value;
@@ -311,15 +317,14 @@ package monoceros_model_pkg;
     logic [127:0] expected_results [$];
 
     // details of the last finished frame
-    int info_count;
     int info_valid_hypotheses;
     int info_best;
     int info_passes;
     bit info_refine_failed;
     bit info_valid;
     int info_moving;
+    int info_stepped_samples;
     int info_velocity [3];
-    int info_samples [HYPOTHESES_MAX][3];
     bit info_hypothesis_valid [HYPOTHESES_MAX];
     int info_hypothesis_velocity [HYPOTHESES_MAX][3];
 
@@ -370,7 +375,7 @@ package monoceros_model_pkg;
         return 1'b0;
       for (int s = 0; s < 2; s++) begin
         if (slot[s].size() != other.slot[s].size()) return 1'b0;
-        foreach (slot[s][i]) begin
+        for (int i = 0; i < slot[s].size(); i++) begin
           if (slot[s][i] != other.slot[s][i]) return 1'b0;
         end
       end
@@ -408,7 +413,7 @@ package monoceros_model_pkg;
       younger = 1 - older;
       for (int pass = 0; pass < 2; pass++) begin
         source = (pass == 0) ? older : younger;
-        foreach (slot[source][i]) begin
+        for (int i = 0; i < slot[source].size(); i++) begin
           record = slot[source][i];
           moved = record;
           for (int a = 0; a < 3; a++) begin
@@ -440,7 +445,7 @@ package monoceros_model_pkg;
       return point;
     endfunction
 
-    // frame end: hypotheses, scoring, refinement, result and labels
+    // hypotheses, scoring, refinement, result and labels
 
     function void finish_frame(logic [127:0] beats [$]);
       checked_t det [$];
@@ -469,12 +474,12 @@ package monoceros_model_pkg;
         det.push_back(check_detection(beats[i]));
       end
 
-      info_count = count;
       info_valid_hypotheses = 0;
       info_best = -1;
       info_passes = 0;
       info_refine_failed = 1'b0;
       info_moving = 0;
+      info_stepped_samples = 0;
       best = -1;
       passes = 0;
       valid = 1'b0;
@@ -497,6 +502,9 @@ package monoceros_model_pkg;
             for (int redraw = 0; redraw < 2 && duplicate(samples, k); redraw++) begin
               samples[k] = draw_index(state, count);
             end
+            if (duplicate(samples, k) && k == 1) begin
+              info_stepped_samples++;
+            end
             while (duplicate(samples, k)) begin
               samples[k] = (samples[k] + 1) % count;
             end
@@ -506,7 +514,6 @@ package monoceros_model_pkg;
           end
           for (int k = 0; k < 3; k++) begin
             accumulate(sums, det[samples[k]], 1);
-            info_samples[h][k] = samples[k];
           end
           normalize(sums, system);
           info_hypothesis_valid[h] = solve_system(system, int'(frame_config.pivot_shift), velocity);

@@ -1,7 +1,104 @@
 `timescale 1ns/1ps
 
+package monoceros_scene_pkg;
+
+  class scene_generator;
+
+    int unsigned state = 32'h2545_F491;
+    int noise = 2;
+    int moving_percent = 20;
+    bit flat = 1'b0;
+    real elevation_limit = 0.35;
+
+    function void mix(int unsigned value);
+      state = (state ^ value) * 32'h0100_0193;
+      if (state == 0) state = 1;
+    endfunction
+
+    function int unsigned random_word();
+      state ^= state << 13;
+      state ^= state >> 17;
+      state ^= state << 5;
+      return state;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random_word() % 32'(high - low + 1));
+    endfunction
+
+    function real random_real(real low, real high);
+      return low + (high - low) * (real'(random_word() % 1000000) / 1000000.0);
+    endfunction
+
+    function int round_real(real value);
+      return $rtoi($floor(value + 0.5));
+    endfunction
+
+    function int clamp(int value, int low, int high);
+      if (value < low) return low;
+      if (value > high) return high;
+      return value;
+    endfunction
+
+    function logic [127:0] detection_at(real azimuth, real elevation, int velocity [3],
+                                        int offset, int doppler_noise);
+      logic [127:0] beat;
+      int cx;
+      int cy;
+      int cz;
+      int doppler;
+      real projection;
+      real range_m;
+      cx = round_real(1024.0 * $cos(elevation) * $cos(azimuth));
+      cy = round_real(1024.0 * $cos(elevation) * $sin(azimuth));
+      cz = round_real(1024.0 * $sin(elevation));
+      projection = (real'(cx) * velocity[0] + real'(cy) * velocity[1] + real'(cz) * velocity[2]) / 1024.0;
+      doppler = round_real(-projection) + offset;
+      if (doppler_noise > 0) begin
+        doppler += random_range(-doppler_noise, doppler_noise);
+      end
+      doppler = clamp(doppler, -32767, 32767);
+      range_m = random_real(2.0, 200.0);
+      beat[15:0] = 16'(doppler);
+      beat[27:16] = 12'(cx);
+      beat[39:28] = 12'(cy);
+      beat[51:40] = 12'(cz);
+      beat[63:52] = 12'(random_word());
+      beat[79:64] = 16'(clamp(round_real(128.0 * range_m * real'(cx) / 1024.0), -32768, 32767));
+      beat[95:80] = 16'(clamp(round_real(128.0 * range_m * real'(cy) / 1024.0), -32768, 32767));
+      beat[111:96] = 16'(clamp(round_real(128.0 * range_m * real'(cz) / 1024.0), -32768, 32767));
+      beat[127:112] = 16'(random_word());
+      return beat;
+    endfunction
+
+    function logic [127:0] make_detection(int velocity [3]);
+      int offset;
+      real elevation;
+      offset = 0;
+      if (random_range(0, 99) < moving_percent) begin
+        offset = random_range(150, 3000);
+        if (random_word() % 2 == 0) begin
+          offset = -offset;
+        end
+      end
+      elevation = flat ? 0.0 : random_real(-elevation_limit, elevation_limit);
+      return detection_at(random_real(-1.1, 1.1), elevation, velocity, offset, noise);
+    endfunction
+
+    function void make_frame(int count, int velocity [3], output logic [127:0] beats [$]);
+      beats.delete();
+      for (int i = 0; i < count; i++) begin
+        beats.push_back(make_detection(velocity));
+      end
+    endfunction
+
+  endclass
+
+endpackage
+
 module monoceros_tb;
   import monoceros_model_pkg::*;
+  import monoceros_scene_pkg::*;
 
   // register map
   localparam logic [11:0] ADDRESS_ID = 12'h000;
@@ -135,6 +232,7 @@ module monoceros_tb;
   longint cycle = 0;
   longint last_progress = 0;
   longint cycle_limit = 400000;
+  event abort_run;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -151,91 +249,10 @@ module monoceros_tb;
     $display("%t %s", $realtime, message);
   endfunction
 
-  // random numbers
-  int unsigned rng_state = 32'h2545_F491;
-
-  function automatic int unsigned random_word();
-    rng_state ^= rng_state << 13;
-    rng_state ^= rng_state >> 17;
-    rng_state ^= rng_state << 5;
-    return rng_state;
-  endfunction
-
-  function automatic int random_range(int low, int high);
-    return low + int'(random_word() % 32'(high - low + 1));
-  endfunction
-
-  function automatic real random_real(real low, real high);
-    return low + (high - low) * (real'(random_word() % 1000000) / 1000000.0);
-  endfunction
-
-  // detections
-
-  int scene_noise = 2;
-  int scene_moving_percent = 20;
-  bit scene_flat = 1'b0;
-  real scene_elevation = 0.35;
+  scene_generator scene = new();
 
   function automatic int round_real(real value);
     return $rtoi($floor(value + 0.5));
-  endfunction
-
-  function automatic int clamp_int(int value, int low, int high);
-    if (value < low) return low;
-    if (value > high) return high;
-    return value;
-  endfunction
-
-  function automatic logic [127:0] detection_at(real azimuth, real elevation, int velocity [3],
-                                                int offset, int noise);
-    logic [127:0] beat;
-    int cx;
-    int cy;
-    int cz;
-    int doppler;
-    real projection;
-    real range_m;
-    cx = round_real(1024.0 * $cos(elevation) * $cos(azimuth));
-    cy = round_real(1024.0 * $cos(elevation) * $sin(azimuth));
-    cz = round_real(1024.0 * $sin(elevation));
-    projection = (real'(cx) * velocity[0] + real'(cy) * velocity[1] + real'(cz) * velocity[2]) / 1024.0;
-    doppler = round_real(-projection) + offset;
-    if (noise > 0) begin
-      doppler += random_range(-noise, noise);
-    end
-    doppler = clamp_int(doppler, -32767, 32767);
-    range_m = random_real(2.0, 200.0);
-    beat[15:0] = 16'(doppler);
-    beat[27:16] = 12'(cx);
-    beat[39:28] = 12'(cy);
-    beat[51:40] = 12'(cz);
-    beat[63:52] = 12'(random_word());
-    beat[79:64] = 16'(clamp_int(round_real(128.0 * range_m * real'(cx) / 1024.0), -32768, 32767));
-    beat[95:80] = 16'(clamp_int(round_real(128.0 * range_m * real'(cy) / 1024.0), -32768, 32767));
-    beat[111:96] = 16'(clamp_int(round_real(128.0 * range_m * real'(cz) / 1024.0), -32768, 32767));
-    beat[127:112] = 16'(random_word());
-    return beat;
-  endfunction
-
-  function automatic logic [127:0] make_detection(int velocity [3]);
-    int offset;
-    real elevation;
-    offset = 0;
-    if (random_range(0, 99) < scene_moving_percent) begin
-      offset = random_range(150, 3000);
-      if (random_word() % 2 == 0) begin
-        offset = -offset;
-      end
-    end
-    elevation = scene_flat ? 0.0 : random_real(-scene_elevation, scene_elevation);
-    return detection_at(random_real(-1.1, 1.1), elevation, velocity, offset, scene_noise);
-  endfunction
-
-  function automatic void make_frame(int count, int velocity [3], output logic [127:0] beats [$]);
-    beats.delete();
-    for (int i = 0; i < count; i++) begin
-      beats.push_back(make_detection(velocity));
-    end
   endfunction
 
   function automatic void velocity_of(int vx, int vy, int vz, output int velocity [3]);
@@ -260,7 +277,7 @@ module monoceros_tb;
     end
   endfunction
 
-  // reference worlds: more than one while a snapshot or a cut write is ambiguous
+  // one reference model for each outcome that the block may still choose
 
   monoceros_model worlds [$];
   config_t fabric_config;
@@ -526,7 +543,7 @@ module monoceros_tb;
       void'(source_beats.pop_front());
     end
     if (!s_axis_tvalid || s_axis_tready) begin
-      if (source_beats.size() > 0 && random_range(0, 99) >= source_gap_percent) begin
+      if (source_beats.size() > 0 && scene.random_range(0, 99) >= source_gap_percent) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= source_beats[0][127:0];
         s_axis_tlast <= source_beats[0][128];
@@ -561,11 +578,11 @@ module monoceros_tb;
   function automatic bit next_ready(ready_mode_t mode, inout int run, inout bit run_on);
     case (mode)
       READY_ALWAYS: return 1'b1;
-      READY_RANDOM: return random_range(0, 99) < ready_percent;
+      READY_RANDOM: return scene.random_range(0, 99) < ready_percent;
       READY_BURSTS: begin
         if (run <= 0) begin
           run_on = !run_on;
-          run = run_on ? random_range(1, burst_on) : random_range(1, burst_off);
+          run = run_on ? scene.random_range(1, burst_on) : scene.random_range(1, burst_off);
         end
         run--;
         return run_on;
@@ -777,7 +794,6 @@ module monoceros_tb;
       ADDRESS_COMMAND: begin
         if (table_state == TABLE_OPEN && data[1]) table_state = TABLE_CLOSED;
         else if (table_state == TABLE_CLOSED && data[0]) table_state = TABLE_OPENING;
-        else if (table_state == TABLE_UNKNOWN) table_state = TABLE_UNKNOWN;
       end
       default: begin
         if (address >= ADDRESS_TABLE && address < 12'h600) begin
@@ -975,7 +991,7 @@ module monoceros_tb;
           #1;
         end
       end
-      repeat (40) @(posedge hclk);
+      repeat (16) @(posedge hclk);
       quiet_request = 1'b0;
     end
   end
@@ -1137,7 +1153,7 @@ module monoceros_tb;
 
   task automatic settle_between_edges();
     @(posedge hclk);
-    #(random_real(0.2, 0.5));
+    #(scene.random_real(0.2, 0.5));
     clear_of_edges();
   endtask
 
@@ -1174,10 +1190,10 @@ module monoceros_tb;
     value = reset_config();
     value.seed = 32'h5EED_0001;
     bring_up(50.0, value, table_cauchy);
-    scene_noise = 3;
+    scene.noise = 3;
     for (int f = 0; f < 3; f++) begin
       velocity_of(1600 + 40 * f, 120 - 30 * f, 8 * f - 12, velocity);
-      make_frame(1024, velocity, beats);
+      scene.make_frame(1024, velocity, beats);
       send_frame(beats);
     end
     wait_quiet();
@@ -1221,7 +1237,7 @@ module monoceros_tb;
       end
       while (cycle < start + 14500 * f) @(posedge clk);
       velocity_of(1280 + 200 * f, -300, 20, velocity);
-      make_frame(256, velocity, beats);
+      scene.make_frame(256, velocity, beats);
       send_frame(beats);
     end
     wait_quiet();
@@ -1261,6 +1277,7 @@ module monoceros_tb;
     int fast [3];
     monoceros_model trial;
     int first;
+    int unsigned saturated;
     longint period;
     int formula;
     int bound;
@@ -1271,28 +1288,38 @@ module monoceros_tb;
     bring_up(50.0, value, table_cauchy);
     velocity_of(1200, -200, 40, velocity);
 
-    // one, two and three detections
+    // one, two and three detections, the three with a second sample that runs out of redraws
     for (int count = 1; count <= 3; count++) begin
-      make_frame(count, velocity, beats);
+      scene.make_frame(count, velocity, beats);
+      if (count == 3) begin
+        reg_write(ADDRESS_HYPOTHESES, 64);
+        for (int seed = 1; seed < 60; seed++) begin
+          reg_write(ADDRESS_SEED, 32'(seed));
+          trial = predict(beats);
+          if (trial.info_stepped_samples > 0) break;
+        end
+        if (trial.info_stepped_samples == 0) fail("bench: no seed found whose second sample runs out of redraws");
+      end
       send_and_wait(beats);
     end
+    reg_write(ADDRESS_HYPOTHESES, 8);
 
     // a seed equal to the frame count gives a zero start
     reg_write(ADDRESS_SEED, 32'(worlds[0].frame_count));
-    make_frame(100, velocity, beats);
+    scene.make_frame(100, velocity, beats);
     send_and_wait(beats);
     reg_write(ADDRESS_SEED, 32'h0BAD_5EED);
 
     // hypothesis counts off the lane multiple, clamped, and no refinement
     reg_write(ADDRESS_HYPOTHESES, 13);
     reg_write(ADDRESS_PASSES, 2);
-    make_frame(100, velocity, beats);
+    scene.make_frame(100, velocity, beats);
     send_and_wait(beats);
     reg_write(ADDRESS_HYPOTHESES, 0);
-    make_frame(100, velocity, beats);
+    scene.make_frame(100, velocity, beats);
     send_and_wait(beats);
     reg_write(ADDRESS_HYPOTHESES, 100);
-    make_frame(24, velocity, beats);
+    scene.make_frame(24, velocity, beats);
     send_and_wait(beats);
 
     // one geometry at standstill and at 60 m/s
@@ -1302,18 +1329,35 @@ module monoceros_tb;
     velocity_of(7680, 0, 0, fast);
     for (int speed = 0; speed < 2; speed++) begin
       beats.delete();
-      beats.push_back(detection_at(-0.8, -0.2, (speed == 0) ? standstill : fast, 0, 0));
-      beats.push_back(detection_at(0.0, 0.4, (speed == 0) ? standstill : fast, 0, 0));
-      beats.push_back(detection_at(0.8, -0.2, (speed == 0) ? standstill : fast, 0, 0));
+      beats.push_back(scene.detection_at(-0.8, -0.2, (speed == 0) ? standstill : fast, 0, 0));
+      beats.push_back(scene.detection_at(0.0, 0.4, (speed == 0) ? standstill : fast, 0, 0));
+      beats.push_back(scene.detection_at(0.8, -0.2, (speed == 0) ? standstill : fast, 0, 0));
       trial = predict(beats);
       if (!trial.info_valid) fail("bench: the two-speed geometry is not valid in the model");
       send_and_wait(beats);
     end
 
+    // residuals beyond 16 bits, labeled with the last valid velocity
+    beats.delete();
+    beats.push_back(scene.detection_at(0.0, 0.0, standstill, 32000, 0));
+    beats.push_back(scene.detection_at(3.14159, 0.0, standstill, -32000, 0));
+    send_and_wait(beats);
+
+    // a hypothesis whose solve saturates in 32 bits
+    velocity_of(-4520, -3710, 347, fast);
+    beats.delete();
+    beats.push_back(scene.detection_at(-1.08, -0.14, fast, 0, 0));
+    beats.push_back(scene.detection_at(-1.0, -0.06, fast, 0, 0));
+    beats.push_back(scene.detection_at(0.39, -0.26, fast, 0, 0));
+    saturated = saturations;
+    trial = predict(beats);
+    if (!trial.info_valid || saturations == saturated) fail("bench: the saturating frame does not saturate in the model");
+    send_and_wait(beats);
+
     // a singular frame of three
     beats.delete();
     for (int i = 0; i < 3; i++) begin
-      beats.push_back(detection_at(0.6 * i - 0.6, 0.0, velocity, 0, 0));
+      beats.push_back(scene.detection_at(0.6 * i - 0.6, 0.0, velocity, 0, 0));
     end
     trial = predict(beats);
     if (trial.info_valid) fail("bench: the flat frame of three is valid in the model");
@@ -1322,13 +1366,13 @@ module monoceros_tb;
     // 200 detections with every cz zero after a valid frame
     reg_write(ADDRESS_HYPOTHESES, 8);
     reg_write(ADDRESS_PASSES, 1);
-    make_frame(60, velocity, beats);
+    scene.make_frame(60, velocity, beats);
     send_and_wait(beats);
     reg_write(ADDRESS_HYPOTHESES, 16);
     reg_write(ADDRESS_PASSES, 4);
-    scene_flat = 1'b1;
-    make_frame(200, velocity, beats);
-    scene_flat = 1'b0;
+    scene.flat = 1'b1;
+    scene.make_frame(200, velocity, beats);
+    scene.flat = 1'b0;
     trial = predict(beats);
     if (trial.info_valid_hypotheses != 0) fail("bench: a flat frame has valid hypotheses in the model");
     send_and_wait(beats);
@@ -1340,16 +1384,16 @@ module monoceros_tb;
     reg_write(ADDRESS_HYPOTHESES, 16);
     reload_table(table_narrow);
     for (int attempt = 0; attempt < 40; attempt++) begin
-      velocity_of(random_range(-900, 900), random_range(-300, 300), 0, standstill);
+      velocity_of(scene.random_range(-900, 900), scene.random_range(-300, 300), 0, standstill);
       beats.delete();
       for (int i = 0; i < 37; i++) begin
-        beats.push_back(detection_at(random_real(-1.1, 1.1), 0.0, standstill, 0, 0));
+        beats.push_back(scene.detection_at(scene.random_real(-1.1, 1.1), 0.0, standstill, 0, 0));
       end
       standstill[2] = 60;
-      beats.insert(random_range(0, 37), detection_at(random_real(-1.0, 1.0), 0.5, standstill, 0, 0));
+      beats.insert(scene.random_range(0, 37), scene.detection_at(scene.random_real(-1.0, 1.0), 0.5, standstill, 0, 0));
       standstill[2] = 0;
-      beats.insert(random_range(0, 38), detection_at(random_real(-1.0, 1.0), 0.5, standstill, 0, 0));
-      beats.insert(random_range(0, 39), detection_at(random_real(-1.0, 1.0), -0.5, standstill, 0, 0));
+      beats.insert(scene.random_range(0, 38), scene.detection_at(scene.random_real(-1.0, 1.0), 0.5, standstill, 0, 0));
+      beats.insert(scene.random_range(0, 39), scene.detection_at(scene.random_real(-1.0, 1.0), -0.5, standstill, 0, 0));
       trial = predict(beats);
       if (trial.info_refine_failed && trial.info_passes >= 1) break;
     end
@@ -1363,13 +1407,13 @@ module monoceros_tb;
     // full and overfull frames
     reg_write(ADDRESS_HYPOTHESES, 1);
     reg_write(ADDRESS_PASSES, 0);
-    make_frame(1024, velocity, beats);
+    scene.make_frame(1024, velocity, beats);
     send_frame(beats);
-    make_frame(1100, velocity, beats);
+    scene.make_frame(1100, velocity, beats);
     send_and_wait(beats);
 
     // clamped fields
-    make_frame(24, velocity, beats);
+    scene.make_frame(24, velocity, beats);
     beats[3][27:16] = 12'h7FF;
     beats[5][39:28] = 12'h800;
     beats[8][51:40] = 12'd1500;
@@ -1385,7 +1429,7 @@ module monoceros_tb;
     first = results_out;
     for (int f = 0; f < 2; f++) begin
       velocity_of(900 + 100 * f, 50, -20, velocity);
-      make_frame(256, velocity, beats);
+      scene.make_frame(256, velocity, beats);
       send_frame(beats);
     end
     wait_quiet();
@@ -1436,7 +1480,7 @@ module monoceros_tb;
         source_gap_percent = 5;
       end
       velocity_of(1000 - 150 * f, 200, 0, velocity);
-      make_frame(sizes[f], velocity, beats);
+      scene.make_frame(sizes[f], velocity, beats);
       send_frame(beats);
     end
     wait_quiet();
@@ -1525,9 +1569,9 @@ module monoceros_tb;
     reg_write(ADDRESS_HYPOTHESES, 8);
     reg_write(ADDRESS_PASSES, 1);
     velocity_of(1500, 100, 0, velocity);
-    make_frame(400, velocity, beats);
+    scene.make_frame(400, velocity, beats);
     send_frame(beats);
-    make_frame(120, velocity, beats);
+    scene.make_frame(120, velocity, beats);
     send_frame(beats);
     started = frames_started;
     wait_frames_started(started + 1);
@@ -1549,9 +1593,9 @@ module monoceros_tb;
     // threshold written during scoring
     reg_write(ADDRESS_HYPOTHESES, 16);
     reg_write(ADDRESS_PASSES, 2);
-    make_frame(400, velocity, beats);
+    scene.make_frame(400, velocity, beats);
     send_frame(beats);
-    make_frame(100, velocity, beats);
+    scene.make_frame(100, velocity, beats);
     send_frame(beats);
     target = frames_closed + 1;
     while (frames_closed < target) @(posedge clk);
@@ -1562,11 +1606,11 @@ module monoceros_tb;
     // short frames after a long one
     reg_write(ADDRESS_HYPOTHESES, 1);
     reg_write(ADDRESS_PASSES, 0);
-    make_frame(1024, velocity, beats);
+    scene.make_frame(1024, velocity, beats);
     send_frame(beats);
-    make_frame(3, velocity, beats);
+    scene.make_frame(3, velocity, beats);
     send_frame(beats);
-    make_frame(1, velocity, beats);
+    scene.make_frame(1, velocity, beats);
     send_frame(beats);
     wait_quiet();
 
@@ -1574,9 +1618,9 @@ module monoceros_tb;
     reg_write(ADDRESS_MOVE_THRESHOLD, 64);
     reg_write(ADDRESS_HYPOTHESES, 4);
     reg_write(ADDRESS_PASSES, 1);
-    make_frame(400, velocity, beats);
+    scene.make_frame(400, velocity, beats);
     send_frame(beats);
-    make_frame(300, velocity, beats);
+    scene.make_frame(300, velocity, beats);
     send_frame(beats);
     target = frames_closed + 1;
     while (frames_closed < target) @(posedge clk);
@@ -1593,7 +1637,7 @@ module monoceros_tb;
     reg_write(ADDRESS_HYPOTHESES, 4);
     for (int f = 0; f < 6; f++) begin
       velocity_of(800 + 60 * f, -100, 10, velocity);
-      make_frame(64, velocity, beats);
+      scene.make_frame(64, velocity, beats);
       if (f % 2 == 0) begin
         case (f)
           0: reg_write(ADDRESS_SEED, 32'h0F0F_0001);
@@ -1619,7 +1663,7 @@ module monoceros_tb;
     // a result waiting at the port
     check_irq("before a held result");
     result_ready_mode = READY_LOW;
-    make_frame(50, velocity, beats);
+    scene.make_frame(50, velocity, beats);
     send_frame(beats);
     while (!res_valid) @(posedge clk);
     wait_cycles(200);
@@ -1655,20 +1699,20 @@ module monoceros_tb;
     for (int trial = 0; trial < 3; trial++) begin
       for (int f = 0; f < 2; f++) begin
         velocity_of(1100 + 50 * trial, -80 * f, 15, velocity);
-        make_frame(200, velocity, beats);
+        scene.make_frame(200, velocity, beats);
         send_frame(beats);
       end
       case (trial)
-        0: wait_cycles(random_range(100, 300));
+        0: wait_cycles(scene.random_range(100, 300));
         1: begin
           taken = frames_closed + 1;
           while (frames_closed < taken) @(posedge clk);
-          wait_cycles(random_range(200, 900));
+          wait_cycles(scene.random_range(200, 900));
         end
         default: begin
           taken = results_out + 1;
           while (results_out < taken) @(posedge clk);
-          wait_cycles(random_range(20, 200));
+          wait_cycles(scene.random_range(20, 200));
         end
       endcase
       note($sformatf("core reset %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
@@ -1703,6 +1747,7 @@ module monoceros_tb;
     int velocity [3];
     ahb_status_t status;
     logic [31:0] seen;
+    int started;
 
     value = reset_config();
     value.hypotheses = 7'd8;
@@ -1714,13 +1759,22 @@ module monoceros_tb;
     ready_percent = 80;
     for (int f = 0; f < 6; f++) begin
       velocity_of(1300 - 40 * f, 60, -10, velocity);
-      make_frame(200, velocity, beats);
+      scene.make_frame(200, velocity, beats);
       send_frame(beats);
     end
 
     for (int trial = 0; trial < 4; trial++) begin
-      wait_cycles(random_range(300, 1200));
-      settle_between_edges();
+      if (trial == 3) begin
+        // meet the snapshot of the next frame
+        scene.make_frame(100, velocity, beats);
+        send_frame(beats);
+        started = frames_started;
+        wait_frames_started(started + 1);
+        #(scene.random_real(0.5, 3.0));
+      end else begin
+        wait_cycles(scene.random_range(300, 1200));
+        settle_between_edges();
+      end
       note($sformatf("fabric reset %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
       pulse_fabric_reset(RESET_MINIMUM);
 
@@ -1781,7 +1835,7 @@ module monoceros_tb;
     value.rshift = 4'd15;
     value.seed = 32'hCDC0_0001;
     bring_up(RESET_MINIMUM, value, table_flat);
-    scene_moving_percent = 10;
+    scene.moving_percent = 10;
     velocity_of(600, 40, 0, velocity);
 
     reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
@@ -1790,10 +1844,10 @@ module monoceros_tb;
     steps = int'($ceil(real'(ahb_wait_cycles + 3) * HCLK_PERIOD / clk_period));
     note($sformatf("core register read takes %0d wait states, %0d reset offsets", ahb_wait_cycles, steps));
 
-    // rst_n moves by core cycles, hresetn alone by fabric cycles
+    // one reset alone moves by core cycles, both together by fabric cycles
     for (kind = 0; kind < 3; kind++) begin
-      for (int k = 0; k <= ((kind == 1) ? ahb_wait_cycles + 3 : steps); k++) begin
-        offset = 0.1 + k * ((kind == 1) ? HCLK_PERIOD : clk_period);
+      for (int k = 0; k <= ((kind == 2) ? ahb_wait_cycles + 3 : steps); k++) begin
+        offset = 0.1 + k * ((kind == 2) ? HCLK_PERIOD : clk_period);
         access_done = 0.0;
         reset_asserted = 0.0;
         fork
@@ -1873,7 +1927,7 @@ module monoceros_tb;
             for (int i = 1; i < 4; i++) table_write(i, 8'd200, status);
           end
           commit_table();
-          make_frame(24, velocity, beats);
+          scene.make_frame(24, velocity, beats);
           send_and_wait(beats);
           reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
           wait_table_open();
@@ -1881,7 +1935,7 @@ module monoceros_tb;
       end
     end
     commit_table();
-    make_frame(40, velocity, beats);
+    scene.make_frame(40, velocity, beats);
     send_and_wait(beats);
     irq_uncertain = '1;
     check_irq("reset_cdc");
@@ -1907,10 +1961,10 @@ module monoceros_tb;
     for (int trial = 0; trial < 3; trial++) begin
       for (int f = 0; f < 2; f++) begin
         velocity_of(900 + 70 * f, 120, -30, velocity);
-        make_frame(200, velocity, beats);
+        scene.make_frame(200, velocity, beats);
         send_frame(beats);
       end
-      wait_cycles(random_range(300, 1500));
+      wait_cycles(scene.random_range(300, 1500));
       settle_between_edges();
       note($sformatf("both resets %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
       rst_n = 1'b0;
@@ -1950,8 +2004,6 @@ module monoceros_tb;
 
   // end of run
 
-  event abort_run;
-
   initial begin
     @(abort_run);
     finish_run();
@@ -1981,12 +2033,11 @@ module monoceros_tb;
       test_name = "workload";
     end
     if ($value$plusargs("seed=%d", seed)) begin
-      rng_state = rng_state ^ (32'(seed) * 32'h9E37_79B9);
+      scene.mix(32'(seed) * 32'h9E37_79B9);
     end
     foreach (test_name[i]) begin
-      rng_state = (rng_state ^ 32'(test_name[i])) * 32'h0100_0193;
+      scene.mix(32'(test_name[i]));
     end
-    if (rng_state == 0) rng_state = 1;
     bench_reset_state();
     case (test_name)
       "workload": run_workload();
