@@ -41,7 +41,8 @@ specification and the run that covers it. Run names are the testbench's
        garbage after release.
      - high
      - Every clock-gate enable is ORed with its domain's reset.
-     - ``reset_both`` from a random start; four-state reset simulation
+     - ``reset_both`` from a random start; the four-state reset simulation
+       is not scripted yet
    * - R4
      - The kit's SRAM model ORs a write into the old row, so a second frame
        reads back corrupted data.
