@@ -122,3 +122,13 @@ specification and the run that covers it. Run names are the testbench's
      - The history pass starts only after the next frame's snapshot and uses
        its ``T_FRAME`` and options.
      - ``partial`` (``T_FRAME`` changed between frames)
+   * - C6
+     - Three detections at (azimuth, elevation) = (-1.08, -0.14), (-1.0,
+       -0.06) and (0.39, -0.26) rad with v = (-4520, -3710, 347) give
+       (-1976, -2607, 8727): intermediate values of the solve saturate at 32
+       bits at high speed, so a valid flag can come with a wrong velocity.
+     - medium
+     - None yet; the specification's solve is followed bit-exactly by the RTL
+       and the model. Open: a wider intermediate or a range check that clears
+       the valid flag.
+     - ``limits`` (this frame, checked against the model)
