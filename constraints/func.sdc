@@ -54,9 +54,11 @@ set_output_delay {*}$fabric_ports -min 0 $fabric_outputs
 # both resets assert asynchronously, so every path from them, through the reset synchronizers to the
 # registers and through the gates that clear the handshake outputs, is bounded by the period of the
 # reset's own clock and has no hold check
+# their input delays count from the clock source, not from the mean arrival, because the bound below
+# starts at the port and a tree's latency there would use up most of it
 set resets [get_ports {rst_n hresetn}]
-set_input_delay {*}$core_ports 0 [get_ports rst_n]
-set_input_delay {*}$fabric_ports 0 [get_ports hresetn]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock hclk 0 [get_ports hresetn]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from $resets
@@ -92,7 +94,8 @@ set_input_delay {*}$core_ports -min 0 $scan_inputs
 set_output_delay {*}$core_ports -max 380 $scan_outputs
 set_output_delay {*}$core_ports -min 0 $scan_outputs
 # with scan_en low every scan flop takes D, so a path into SI carries no data here, and where a chain
-# passes between the clocks it is a crossing; every such path is bounded by one core period and keeps
-# its hold check, but for the lockup latches, whose hold the shift mode times with both clocks in phase
-set_max_delay $core_period -ignore_clock_latency -to [get_pins */SI]
+# passes between the clocks it is a crossing; every such path from a register is bounded by one core
+# period and keeps its hold check, but for the lockup latches, whose hold the shift mode times with both
+# clocks in phase, while scan_in keeps its port budget
+set_max_delay $core_period -ignore_clock_latency -from [all_registers] -to [get_pins */SI]
 set_false_path -hold -from [get_cells scan_lockup_*]
