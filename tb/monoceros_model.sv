@@ -117,12 +117,24 @@ package monoceros_model_pkg;
     return value;
   endfunction
 
+  // products that saturate, apart from the sums
+  int unsigned product_saturations = 0;
+
+  function automatic longint sat_product(longint value);
+    longint bounded;
+    bounded = sat32(value);
+    if (bounded != value) begin
+      product_saturations++;
+    end
+    return bounded;
+  endfunction
+
   function automatic longint mulq(longint x, reciprocal_t r, int fraction);
-    return sat32(rhe(x * r.scale, 60 - r.shift - fraction));
+    return sat_product(rhe(x * r.scale, 60 - r.shift - fraction));
   endfunction
 
   function automatic longint mul(longint a, longint b);
-    return sat32(rhe(a * b, 16));
+    return sat_product(rhe(a * b, 16));
   endfunction
 
   function automatic int redundant_sign_bits(longint sum);

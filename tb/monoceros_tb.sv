@@ -149,8 +149,8 @@ module monoceros_tb;
   real clk_period = 0.952;
   logic clk = 1'b0;
   logic hclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic hresetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic hresetn = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));
@@ -261,15 +261,27 @@ module monoceros_tb;
     velocity[2] = vz;
   endfunction
 
+  function automatic logic [127:0] detection_fields(int doppler, int cx, int cy, int cz);
+    logic [127:0] beat;
+    beat = '0;
+    beat[15:0] = 16'(doppler);
+    beat[27:16] = 12'(cx);
+    beat[39:28] = 12'(cy);
+    beat[51:40] = 12'(cz);
+    return beat;
+  endfunction
+
   // weight tables
 
   logic [7:0] table_cauchy [128];
   logic [7:0] table_narrow [128];
+  logic [7:0] table_wide [128];
 
   function automatic void fill_tables();
     for (int i = 0; i < 128; i++) begin
       table_cauchy[i] = (i < 32) ? 8'(round_real(255.0 / (1.0 + (real'(i) / 6.0) ** 2))) : 8'd0;
       table_narrow[i] = 8'd0;
+      table_wide[i] = 8'(255 - 2 * i);
     end
     table_narrow[0] = 8'd255;
     for (int i = 27; i <= 31; i++) begin
@@ -1157,12 +1169,31 @@ module monoceros_tb;
     clear_of_edges();
   endtask
 
-  function automatic monoceros_model predict(logic [127:0] beats [$]);
+  function automatic monoceros_model predict_with(logic [127:0] beats [$], config_t value);
     monoceros_model trial;
     trial = worlds[0].copy();
-    trial.start_frame(fabric_config);
+    trial.start_frame(value);
     trial.finish_frame(beats);
     return trial;
+  endfunction
+
+  function automatic monoceros_model predict(logic [127:0] beats [$]);
+    return predict_with(beats, fabric_config);
+  endfunction
+
+  // whether one velocity takes weights from every row and every column of the table
+  function automatic bit table_covered(logic [127:0] beats [$], int velocity [3], int rshift);
+    logic [15:0] rows;
+    logic [7:0] columns;
+    int index;
+    rows = '0;
+    columns = '0;
+    foreach (beats[i]) begin
+      index = weight_index(residual(check_detection(beats[i]), velocity), rshift);
+      rows[index / 8] = 1'b1;
+      columns[index % 8] = 1'b1;
+    end
+    return &rows && &columns;
   endfunction
 
   task automatic send_and_wait(logic [127:0] beats [$]);
@@ -1281,6 +1312,8 @@ module monoceros_tb;
     longint period;
     int formula;
     int bound;
+    ahb_status_t status;
+    bit found;
 
     value = reset_config();
     value.hypotheses = 7'd8;
@@ -1354,6 +1387,17 @@ module monoceros_tb;
     if (!trial.info_valid || saturations == saturated) fail("bench: the saturating frame does not saturate in the model");
     send_and_wait(beats);
 
+    // a product that saturates in 32 bits, in each solver core
+    beats.delete();
+    beats.push_back(detection_fields(26563, 600, 100, 0));
+    beats.push_back(detection_fields(0, 392, 946, 0));
+    beats.push_back(detection_fields(0, 392, 900, 300));
+    saturated = product_saturations;
+    trial = predict(beats);
+    if (!trial.info_valid || product_saturations == saturated) fail("bench: no product saturates in the model");
+    send_and_wait(beats);
+    send_and_wait(beats);
+
     // a singular frame of three
     beats.delete();
     for (int i = 0; i < 3; i++) begin
@@ -1423,6 +1467,11 @@ module monoceros_tb;
     send_and_wait(beats);
     check_irq("limits");
 
+    // a second overflow once the first is cleared
+    scene.make_frame(1030, velocity, beats);
+    send_and_wait(beats);
+    check_irq("second overflow");
+
     // N = 256, H = 64, K = 4 back to back
     reg_write(ADDRESS_HYPOTHESES, 64);
     reg_write(ADDRESS_PASSES, 4);
@@ -1442,6 +1491,45 @@ module monoceros_tb;
       fail($sformatf("N = 256 frame period %0d cycles exceeds %0d (formula %0d)", period, bound, formula));
     end
     check_core_registers("limits");
+
+    // Each lane holds its own table and pending hypothesis, which reach the result only
+    // through a best hypothesis. Seeds are chosen so that the best falls in each lane of
+    // the second batch in turn, with residuals in every row and column of the table. The
+    // frames are long enough that the second batch is solved while the first is scored.
+    reg_write(ADDRESS_HYPOTHESES, 16);
+    reg_write(ADDRESS_PASSES, 1);
+    reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+    wait_table_open();
+
+    // top down, so that a write reaching another entry of its row is not written over
+    for (int i = 127; i >= 0; i--) table_write(i, table_wide[i], status);
+    commit_table();
+
+    scene.moving_percent = 50;
+    for (int lane = 0; lane < 8; lane++) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 20 && !found; attempt++) begin
+        velocity_of(scene.random_range(-1500, 1500), scene.random_range(-1500, 1500),
+                    scene.random_range(-100, 100), velocity);
+        scene.make_frame(400, velocity, beats);
+        value = fabric_config;
+        for (int seed = 1; seed <= 64 && !found; seed++) begin
+          value.seed = 32'(seed);
+          trial = predict_with(beats, value);
+          found = trial.info_best == 8 + lane
+                  && table_covered(beats, trial.info_hypothesis_velocity[trial.info_best], int'(value.rshift));
+        end
+      end
+      if (!found) begin
+        fail($sformatf("bench: no frame found whose best hypothesis is in lane %0d", lane));
+      end else begin
+        note($sformatf("best hypothesis %0d with seed %0d", 8 + lane, value.seed));
+        reg_write(ADDRESS_SEED, value.seed);
+        send_and_wait(beats);
+      end
+    end
+    scene.moving_percent = 20;
+    check_core_registers("lanes");
   endtask
 
   task automatic run_backpressure();
@@ -1807,6 +1895,26 @@ module monoceros_tb;
       reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
     end
     wait_quiet();
+
+    // A frame that starts while hresetn is low takes the reset values and keeps them after
+    // the release, although the held copy still has the values of the frame before.
+    scene.make_frame(60, velocity, beats);
+    send_and_wait(beats);
+    scene.make_frame(120, velocity, beats);
+    settle_between_edges();
+    note("frame start during hresetn");
+    hresetn = 1'b0;
+    fabric_reset_model();
+    #(RESET_MINIMUM / 2.0);
+    started = frames_started;
+    send_frame(beats);
+    wait_frames_started(started + 1);
+    #(RESET_MINIMUM / 2.0);
+    clear_of_edges();
+    hresetn = 1'b1;
+    fabric_release_time = $realtime;
+    if (frames_closed == frames_started) fail("bench: the frame was taken before hresetn rose");
+    wait_quiet();
     check_core_registers("reset_fabric");
     check_irq("reset_fabric");
   endtask
@@ -1998,6 +2106,38 @@ module monoceros_tb;
       irq_uncertain = '1;
     end
     wait_quiet();
+
+    // scan mode takes both resets straight from the pins
+    settle_between_edges();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    test_mode = 1'b1;
+    model_core_reset();
+    fabric_reset_model();
+    core_reset_window = 1'b1;
+    table_state = TABLE_OPEN;
+    #(RESET_MINIMUM);
+    clear_of_edges();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    fabric_release_time = $realtime;
+    wait_fabric_reset_end(fabric_release_time);
+    repeat (4) @(posedge hclk);
+    core_reset_window = 1'b0;
+    write_config(value);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+    check_config_registers("scan mode");
+    reg_expect(ADDRESS_STATUS, 32'h1, "status in scan mode");
+    load_table(table_cauchy);
+    commit_table();
+    reg_read(ADDRESS_STATUS, seen);
+    if (seen[1]) begin
+      scene.make_frame(100, velocity, beats);
+      send_frame(beats);
+    end else begin
+      fail($sformatf("STATUS %h after a commit in scan mode", seen));
+    end
+    wait_quiet();
     check_core_registers("reset_both");
     check_irq("reset_both");
   endtask
@@ -2039,6 +2179,13 @@ module monoceros_tb;
       scene.mix(32'(test_name[i]));
     end
     bench_reset_state();
+
+    // Both pins fall after time zero and before the first rising edge, because only a
+    // falling edge asserts the synchronizers, and a random start leaves them released.
+    #(clk_period / 4.0);
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+
     case (test_name)
       "workload": run_workload();
       "partial": run_partial();
