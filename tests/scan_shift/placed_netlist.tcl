@@ -1,0 +1,2 @@
+read_db $::env(PLACED_DB)
+write_verilog $::env(PLACED_NETLIST)
