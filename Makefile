@@ -8,7 +8,7 @@ include tools/tools.mk
 export BUILD_DIR SDC
 export NETLIST := $(BUILD_DIR)/synth.v
 
-FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan_cells.tcl
+FLOW_COMMON := flow/settings.tcl flow/libraries.tcl flow/scan_cells.tcl flow/scan_chains.tcl
 
 # a stage runs again only when the content of its inputs or its command changes; its hash file holds the
 # digest of both and is written once the stage has passed
@@ -30,7 +30,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place check-floorplan check-floorplan-fault ci-flow equiv
+.PHONY: synth floorplan scan pdn place cts grt route eco final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC) tools/synth.tcl,$(synth_command))
@@ -47,6 +47,23 @@ pdn: scan
 place: pdn
 	$(call stage,place,$(BUILD_DIR)/pdn.def $(SDC) flow/place.tcl $(FLOW_COMMON),$(call pnr_command,flow/place.tcl))
 
+cts: place
+	$(call stage,cts,$(BUILD_DIR)/place.def $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/scan_chains.tcl,$(call pnr_command,flow/cts.tcl))
+
+ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/route_settings.tcl
+
+grt: cts
+	$(call stage,grt,$(BUILD_DIR)/cts.def $(SDC) flow/grt.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/grt.tcl))
+
+route: grt
+	$(call stage,route,$(BUILD_DIR)/grt.def $(SDC) flow/route.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/route.tcl))
+
+eco: route
+	$(call stage,eco,$(BUILD_DIR)/route.def $(SDC) flow/eco.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/eco.tcl))
+
+final: eco
+	$(call stage,final,$(BUILD_DIR)/eco.def $(SDC) flow/final.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/final.tcl))
+
 check-floorplan: place
 	CHECK_DEF=$(BUILD_DIR)/place.def $(call pnr_command,flow/check_floorplan.tcl) > $(BUILD_DIR)/check_floorplan.log 2>&1 || { cat $(BUILD_DIR)/check_floorplan.log; exit 1; }
 	@grep -v '^read\|^\[INFO\|^generated-by' $(BUILD_DIR)/check_floorplan.log
@@ -59,6 +76,22 @@ check-floorplan-fault: place
 	fi
 	@grep '^FAIL pin irq is not on the west or east edge' $(BUILD_DIR)/check_fault.log
 	@echo "floorplan check failed on the moved pin, as it must"
+
+# the routed database against the sign-off rules that CI holds it to
+ROUTE_WARNINGS := STA-0366|STA-0349|STA-0471|not found
+check-route: final
+	$(call pnr_command,flow/check_route.tcl) > $(BUILD_DIR)/check_route.log 2>&1 || { grep -E '^(PASS|OPEN|FAIL) |route check|Error' $(BUILD_DIR)/check_route.log; exit 1; }
+	@if grep -E '$(ROUTE_WARNINGS)' $(BUILD_DIR)/check_route.log; then echo "route check: a constraint matches nothing"; exit 1; fi
+	@grep -E '^(PASS|OPEN|FAIL) |route check' $(BUILD_DIR)/check_route.log
+
+# the check must fail on a routed database with one net's wire removed
+check-route-fault: final
+	CHECK_SOURCE_DB=$(BUILD_DIR)/final.odb FAULT_DB=$(BUILD_DIR)/fault_unrouted.odb $(call pnr_command,tests/cases/route_unrouted.tcl) > $(BUILD_DIR)/fault_unrouted.log 2>&1
+	@if CHECK_DB=$(BUILD_DIR)/fault_unrouted.odb $(call pnr_command,flow/check_route.tcl) > $(BUILD_DIR)/check_route_fault.log 2>&1; then \
+	  echo "route check passed a net without wire"; exit 1; \
+	fi
+	@grep '^FAIL route_unrouted: 1 signal nets without wire' $(BUILD_DIR)/check_route_fault.log
+	@echo "route check failed on the unrouted net, as it must"
 
 ci-flow: check-floorplan check-floorplan-fault
 
@@ -85,3 +118,9 @@ picture: place
 	PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=doc/images/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 include power/power.mk
+
+# project checks by simulation: four-state reset and scan shift
+SCAN_NETLIST ?= $(BUILD_DIR)/final.v
+include tests/checks.mk
+$(BUILD_DIR)/synth.v: synth
+$(BUILD_DIR)/final.v: final

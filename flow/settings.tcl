@@ -30,3 +30,21 @@ set scan_fanout 32
 set place_density 0.70
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 40
+set clock_estimate_layer M5
+set clock_trunk_layers M6-M7
+set setup_margin 20
+set hold_margin 0
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_clock_lead 60
+set sram_buffer_delay 35
+set sram_tap_cost 0.5
+set sram_clock_tolerance 15
+set port_register_late 15
+set port_inputs {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready res_ready scan_in*}
+set port_outputs {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast res_data* res_valid scan_out*}

@@ -1,0 +1,228 @@
+set flow [file dirname [info script]]
+source $flow/settings.tcl
+source $flow/corners.tcl
+set_thread_count $threads
+read_db $build/place.odb
+read_sdc $::env(SDC)
+source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_signoff_aim
+
+source $flow/scan_chains.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# the platform's clock wire estimate is far above the upper layers that the tree takes
+set_wire_rc -clock -layer $clock_estimate_layer
+
+# SRAM clock pins off the tree
+# the tree builder would put the macros on a tree of their own, clocked apart from the registers that
+# they talk to, so their pins join the register tree once it is built
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL"} { error "cts: [$inst getName] has no clock" }
+  lappend sram_pins [list $pin [[$pin getNet] getName]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+
+# SRAM clock pins onto the register tree
+# each macro gets a buffer of its own beside its clock pin, fed from a net of the ungated tree that
+# arrives early enough for the macro to be clocked sram_clock_lead ahead of the registers around it,
+# because its inputs ask for 50 ps of hold, which would otherwise cost a chain of hold buffers a pin
+proc tree_cell {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]}
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc ungated {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![tree_cell $driver]} { return 0 }
+    set net [[$driver findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+proc late_arrival {pin corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "cts: no arrival read at $pin"
+  }
+  return $late
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set ::clock_tree_built 1
+set register_mean [mean_clock_arrival clk slow]
+set sram_target [expr {$register_mean - $sram_clock_lead}]
+set taps {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || ![ungated $net]} { continue }
+  lassign [$driver getLocation] x y
+  lappend taps [list $net $x $y [late_arrival [$driver getName]/Y slow]]
+}
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set index 0
+foreach entry $sram_pins {
+  set pin [lindex $entry 0]
+  set box [$pin getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best ""
+  set best_cost 0
+  foreach tap $taps {
+    lassign $tap net tx ty arrival
+    set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
+    set cost [expr {abs($arrival + $sram_buffer_delay - $sram_target) + $distance * $sram_tap_cost}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+detailed_placement
+
+# a macro still clocked late takes its buffer's input one level further up the tree
+for {set round 0} {$round < 4} {incr round} {
+  estimate_parasitics -placement
+  set moved 0
+  for {set index 0} {$index < [llength $sram_pins]} {incr index} {
+    set buffer [$block findInst "sram_clock_buffer_$index"]
+    set arrival [late_arrival [[[lindex $sram_pins $index 0] getInst] getName]/clk slow]
+    if {$arrival <= $sram_target + $sram_clock_tolerance} { continue }
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    if {$driver eq "" || ![tree_cell $driver]} { continue }
+    set upper [[$driver findITerm A] getNet]
+    if {$upper eq "NULL" || ![ungated $upper]} { continue }
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $upper
+    incr moved
+  }
+  if {!$moved} { break }
+}
+estimate_parasitics -placement
+foreach entry $sram_pins {
+  set pin [lindex $entry 0]
+  set name [[$pin getInst] getName]/clk
+  puts [format "cts: %s at %.1f ps, registers at %.1f ps" $name [late_arrival $name slow] $register_mean]
+}
+
+# registers at the ports near the mean arrival
+# a port register that the tree clocks late takes the input of its leaf buffer one buffer further up,
+# because port budgets count from the mean arrival and late input registers cost hold buffers at the edge
+proc pull_up {pin} {
+  set driver [net_driver [$pin getNet]]
+  if {$driver eq ""} { return "" }
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} { return [pull_up [$driver findITerm CLK]] }
+  if {![string match BUF* $master]} { return "" }
+  set input [$driver findITerm A]
+  set upper [net_driver [$input getNet]]
+  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} { return "" }
+  $input disconnect
+  $input connect [[$upper findITerm A] getNet]
+  return $driver
+}
+set port_pins {}
+foreach pin [concat [get_fanout -from [get_ports $port_inputs] -endpoints_only] [get_fanin -to [get_ports $port_outputs] -startpoints_only]] {
+  set name [get_full_name $pin]
+  if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} { continue }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} { continue }
+  if {[string match ICG* [[$inst getMaster] getName]]} { continue }
+  dict set port_pins $inst_name [$inst findITerm CLK]
+}
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival clk slow]
+  set pulled {}
+  dict for {name pin} $port_pins {
+    if {[clock_source [$pin getNet]] ne "clk"} { continue }
+    if {[late_arrival $name/CLK slow] - $mean <= $port_register_late} { continue }
+    set leaf [[$pin getNet] getName]
+    if {[dict exists $pulled $leaf]} { continue }
+    set moved [pull_up $pin]
+    if {$moved ne ""} { dict set pulled $leaf [$moved getName] }
+  }
+  puts "cts: [dict size $pulled] leaves of port registers pulled up in round $round"
+  if {![dict size $pulled]} { break }
+}
+
+# scan chains again, now leaf by leaf
+unstitch_chains $block
+stitch_chains $block u_turn_leaves
+detailed_placement
+
+# trunk on the upper layers with double spacing
+# every clock net that feeds only other tree cells is part of the trunk
+create_ndr -name clock_trunk -spacing *2 -width *1
+set trunk {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set loads 0
+  set tree_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { continue }
+    incr loads
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]} { incr tree_loads }
+  }
+  if {$loads && $loads == $tree_loads} { lappend trunk $net }
+}
+foreach net $trunk {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+set_net_routing -layers $clock_trunk_layers [lmap net $trunk { get_nets [$net getName] }]
+puts "cts: [llength $trunk] trunk nets on $clock_trunk_layers"
+
+# port budgets from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+write_db $build/cts_tree.odb
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+write_db $build/cts.odb
+write_def $build/cts.def
+
+# timing after the tree
+estimate_parasitics -placement
+set report $build/cts_timing.rpt
+report_clock_skew > $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
+report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report
+report_checks -path_delay min -corner fast -digits 1 >> $report
+puts [exec cat $report]
