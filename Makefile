@@ -124,3 +124,28 @@ SCAN_NETLIST ?= $(BUILD_DIR)/final.v
 include tests/checks.mk
 $(BUILD_DIR)/synth.v: synth
 $(BUILD_DIR)/final.v: final
+
+# clock tree at both corners, on the routed database by default
+$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef: final
+
+.PHONY: clock-report clock-report-fault
+clock-report: $(LAYOUT_DB)
+	@status=0; for corner in SS FF; do \
+	  log=$(BUILD_DIR)/clock_report_$$corner.log; \
+	  CLOCK_CORNER=$$corner $(call pnr_command,flow/clock_report.tcl) > $$log 2>&1 || status=1; \
+	  sed -n '/^clock report:/p;/^clock  edge/,$$p' $$log; \
+	  grep -q '^clock  edge' $$log || tail -n 20 $$log; \
+	done; exit $$status
+
+# the report must fail when one port register is clocked late; parasitics are estimated, because the
+# bad copy has nets that the extracted file lacks
+clock-report-fault: $(LAYOUT_DB)
+	@mkdir -p $(FAULT_DIR)
+	FAULT_DB=$(FAULT_DIR)/port_register_late.odb $(call pnr_command,tests/cases/port_register_late.tcl) > $(FAULT_DIR)/port_register_late.log 2>&1 || { tail -n 20 $(FAULT_DIR)/port_register_late.log; exit 1; }
+	@grep '^port_register_late:' $(FAULT_DIR)/port_register_late.log
+	@if LAYOUT_DB=$(FAULT_DIR)/port_register_late.odb LAYOUT_SPEF=estimate CLOCK_CORNER=SS $(call pnr_command,flow/clock_report.tcl) > $(FAULT_DIR)/clock_report.log 2>&1; then \
+	  echo "clock report passed a port register clocked through four extra buffers"; exit 1; \
+	fi
+	@clock=$$(sed -n 's/^port_register_late: .* clocked from \([a-z]*\) through.*/\1/p' $(FAULT_DIR)/port_register_late.log); \
+	grep "^FAIL $$clock: a port register is" $(FAULT_DIR)/clock_report.log
+	@echo "clock report failed on the late port register, as it must"

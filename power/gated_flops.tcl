@@ -2,8 +2,8 @@ set flow [file join [file dirname [info script]] .. flow]
 source $flow/settings.tcl
 source $flow/libraries.tcl
 
-set database $build/place.odb
-if {[info exists ::env(GATED_FLOPS_DB)]} { set database $::env(GATED_FLOPS_DB) }
+set database $build/final.odb
+if {[info exists ::env(LAYOUT_DB)]} { set database $::env(LAYOUT_DB) }
 set minimum 0.85
 if {[info exists ::env(GATED_FLOPS_MIN)]} { set minimum $::env(GATED_FLOPS_MIN) }
 read_db $database

@@ -1,16 +1,36 @@
 set flow [file join [file dirname [info script]] .. flow]
 source $flow/settings.tcl
 source $flow/libraries.tcl
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set_thread_count $threads
-read_db $build/place.odb
+
+set database $build/final.odb
+if {[info exists ::env(LAYOUT_DB)]} { set database $::env(LAYOUT_DB) }
+set parasitics $build/final.spef
+if {[info exists ::env(LAYOUT_SPEF)]} { set parasitics $::env(LAYOUT_SPEF) }
+if {$parasitics ne "estimate" && ![file exists $parasitics]} {
+  puts "FAIL power: no parasitics file $parasitics"
+  exit 1
+}
+read_db $database
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
-estimate_parasitics -placement
 
 set activity_dir $::env(POWER_DIR)
 set runs {workload partial idle}
 set limits {partial 0.25 idle 0.15}
+set spef_missing_limit 0.005
 set block [ord::get_db_block]
+
+# SRAM access power from the limits file
+set limits_file [file join [file dirname [info script]] .. signoff monoceros.limits.toml]
+set input [open $limits_file]
+set limits_text [read $input]
+close $input
+if {![regexp {macro_mw\.fakeram_256x64\s*=\s*([0-9.]+)} $limits_text -> macro_mw]} {
+  puts "FAIL power: no macro_mw.fakeram_256x64 in $limits_file"
+  exit 1
+}
 
 # netlist pins by simulated name
 # synthesis keeps each register bit as one flop named after it, with a suffix, and most flops drive QN
@@ -18,6 +38,7 @@ set registers [dict create]
 set register_tops [dict create]
 set instances [dict create]
 set gates {}
+set macros {}
 set kinds [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
@@ -30,11 +51,14 @@ foreach inst [$block getInsts] {
       dict set kinds $master gate
     } elseif {[get_property $lib_cell is_sequential]} {
       dict set kinds $master sequential
+    } elseif {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]} {
+      dict set kinds $master buffer
     } else {
       dict set kinds $master other
     }
   }
   if {[dict get $kinds $master] eq "gate"} { lappend gates $inst }
+  if {[[$inst getMaster] isBlock]} { lappend macros $name }
   if {[dict get $kinds $master] eq "sequential" && [regexp {^(.+)\$_[A-Z0-9_]+_$} $name -> register]} {
     if {[$inst findITerm QN] ne "NULL"} {
       dict set registers $register [list $name QN 1]
@@ -169,81 +193,206 @@ proc translate {run} {
     $run [expr {$duration / 1000.0}] [llength $records] [llength $ports] $flops [dict size $registers] \
     [expr {[dict size $pins] - $flops}] [dict size $offsets]]
   foreach register [lrange $missing 0 9] { puts "power: no activity for flop $register" }
-  if {$flops < 0.99 * [dict size $registers]} {
-    error "power: $run gives activity to fewer than 99% of the flops"
-  }
-  dict create file $target driven $driven toggle_counts $toggle_counts duration $duration
+  dict create file $target driven $driven toggle_counts $toggle_counts duration $duration \
+    flops $flops flops_total [dict size $registers]
 }
 
-# nets whose driver took its activity from the simulation
-proc annotated_nets {driven} {
+# clock tree
+# a clock port that drives only buffers and inverters has its tree built. Before the tree the clocks
+# stay ideal, as in the flow.
+proc port_loads_buffered {port} {
+  global block kinds
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} { return 0 }
+  set loads 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    incr loads
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![dict exists $kinds $master] || [dict get $kinds $master] ne "buffer"} { return 0 }
+  }
+  expr {$loads > 0}
+}
+set tree_built 1
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    if {![port_loads_buffered [get_full_name $source]]} { set tree_built 0 }
+  }
+}
+
+# drivers that the parasitics file leaves out, whole or in part
+proc unannotated_drivers {} {
   global block
-  set total 0
-  set pins 0
-  set counts [dict create port 0 register 0 cell 0]
+  with_output_to_variable text { report_parasitic_annotation }
+  set missing 0
+  set found 0
+  foreach {line count} [regexp -all -inline {Found (\d+) [a-z ]*drivers} $text] {
+    incr missing $count
+    incr found
+  }
+  if {!$found} { error "power: no count in the parasitic annotation report" }
+  set drivers 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} { continue }
-    incr total
-    incr pins [llength [$net getITerms]]
-    incr pins [llength [$net getBTerms]]
-    foreach bterm [$net getBTerms] {
-      set name [$bterm getName]
-      if {[$bterm getIoType] eq "INPUT" && [dict exists $driven $name]} { dict incr counts port }
-    }
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} { continue }
-      set pin [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-      if {[dict exists $driven $pin]} { dict incr counts [dict get $driven $pin] }
-    }
+    incr drivers
   }
-  list $total $pins $counts
+  list $missing $drivers
 }
 
-# clock nets
-# with ideal clocks the router gives a clock net no wire, so the wires are estimated once with
-# propagated clocks; a net from a clock port has no driving cell either, so its pins count too
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set scene [sta::cmd_scene]
+# parasitics
+# with ideal clocks the router gives a clock net no wire, so before the tree the wires are estimated
+# once with propagated clocks. A net from a clock port has no driving cell either, so its pins count too.
 set clock_loads [dict create]
+if {$tree_built} {
+  set_propagated_clock [all_clocks]
+  if {$parasitics eq "estimate"} {
+    estimate_parasitics -placement
+  } else {
+    read_spef $parasitics
+    lassign [unannotated_drivers] missing drivers
+    puts [format "power: %d drivers without parasitics, of %d signal nets" $missing $drivers]
+    if {$missing > $spef_missing_limit * $drivers} {
+      puts [format "FAIL power: %d drivers have no parasitics in %s, of %d signal nets, limit %.1f%%" $missing $parasitics $drivers [expr {100.0 * $spef_missing_limit}]]
+      exit 1
+    }
+  }
+  puts "power: clock tree built, clocks propagated"
+} elseif {$parasitics ne "estimate"} {
+  puts "FAIL power: $database has no clock tree, so its parasitics are estimated, not read from $parasitics"
+  exit 1
+} else {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set scene [sta::cmd_scene]
+  foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+      set name [get_full_name $port]
+      set net [get_nets [escaped $name]]
+      dict set clock_loads $name [expr {[$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]}]
+    }
+  }
+  foreach inst $gates {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      set net [get_nets [escaped [string map {\\ {}} [[$iterm getNet] getName]]]]
+      set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
+      dict set clock_loads $pin [$net wire_capacitance $scene max]
+    }
+  }
+  unset_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set clock_capacitance 0.0
+  dict for {driver capacitance} $clock_loads { set clock_capacitance [expr {$clock_capacitance + $capacitance}] }
+  puts [format "power: no clock tree, ideal clocks; %d clock nets, %.3f pF of wire and root pins" \
+    [dict size $clock_loads] [expr {$clock_capacitance * 1e12}]]
+}
+puts "power: $database, parasitics [expr {$parasitics eq "estimate" ? "estimated from the placement" : "from $parasitics"}]"
+
+# activity origins
+# a pin's activity is read from the simulation, derived from it through the logic or the clocks, or
+# falls back to the default input activity where nothing reaches it
+proc activity_origins {} {
+  set counts [dict create simulated 0 derived 0 constant 0 default 0]
+  set defaulted {}
+  foreach pin [get_pins *] {
+    set origin [lindex [get_property $pin activity] 2]
+    switch $origin {
+      saif { dict incr counts simulated }
+      propagated - clock { dict incr counts derived }
+      constant { dict incr counts constant }
+      default {
+        dict incr counts default
+        if {[llength $defaulted] < 10} { lappend defaulted "[get_full_name $pin] ($origin)" }
+      }
+    }
+  }
+  list $counts $defaulted
+}
+
+# the simulation must drive every flop, data port, clock gate and SRAM enable, and the default may
+# stand for at most this share of the pins
+set default_share_limit 0.005
+set clock_ports {}
 foreach clock [all_clocks] {
-  foreach port [get_property $clock sources] {
-    set name [get_full_name $port]
-    set net [get_nets [escaped $name]]
-    dict set clock_loads $name [expr {[$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]}]
-  }
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
 }
-foreach inst $gates {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
-    set net [get_nets [escaped [string map {\\ {}} [[$iterm getNet] getName]]]]
-    set pin [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]
-    dict set clock_loads $pin [$net wire_capacitance $scene max]
-  }
+set data_ports {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports} { lappend data_ports $name }
 }
-unset_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set clock_capacitance 0.0
-dict for {driver capacitance} $clock_loads { set clock_capacitance [expr {$clock_capacitance + $capacitance}] }
-puts [format "power: %d clock nets, %.3f pF of wire and root pins" [dict size $clock_loads] [expr {$clock_capacitance * 1e12}]]
+
+# logic cells by threshold voltage, without fill, decap and taps
+set logic_masters [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_TIEHIGH CORE_TIELOW}} { dict set logic_masters [$master getName] 1 }
+}
+set vt_cells [dict create L {} R {} SL {}]
+foreach cell [get_cells *] {
+  set master [get_property $cell ref_name]
+  if {[dict exists $logic_masters $master] && [regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { dict lappend vt_cells $vt $cell }
+}
 
 set supply [[[lindex [get_libs] 0] default_operating_conditions] voltage]
+set core_period [get_property [get_clocks clk] period]
+set access_energy [expr {$macro_mw * 1e-3 * $core_period * 1e-12}]
 set results [dict create]
+set problems {}
 foreach run $runs {
   set activity [translate $run]
+  if {[dict get $activity flops] < 0.99 * [dict get $activity flops_total]} {
+    lappend problems "$run gives activity to [dict get $activity flops] of [dict get $activity flops_total] flops, fewer than 99%"
+  }
   read_saif -scope monoceros [dict get $activity file]
   report_activity_annotation
-  lassign [annotated_nets [dict get $activity driven]] nets pins counts
-  set annotated [expr {[dict get $counts port] + [dict get $counts register] + [dict get $counts cell]}]
-  set annotated_pins [dict size [dict get $activity driven]]
-  puts [format "power: %s nets from the simulation %d of %d (%.1f%%): %d ports, %d flop outputs, %d clock gate and macro outputs" \
-    $run $annotated $nets [expr {100.0 * $annotated / $nets}] \
-    [dict get $counts port] [dict get $counts register] [dict get $counts cell]]
-  puts [format "power: %s pins from the simulation %d of %d (%.1f%%)" \
-    $run $annotated_pins $pins [expr {100.0 * $annotated_pins / $pins}]]
-  dict set results $run share [expr {100.0 * $annotated / $nets}]
-  dict set results $run nets "$annotated of $nets"
-  dict set results $run pins [format "%d of %d (%.1f%%)" $annotated_pins $pins [expr {100.0 * $annotated_pins / $pins}]]
+
+  lassign [activity_origins] origins defaulted
+  set pins [expr {[dict get $origins simulated] + [dict get $origins derived] + [dict get $origins constant] + [dict get $origins default]}]
+  puts [format "power: %s pins %d: %d from the simulation (%.1f%%), %d derived from it (%.1f%%), %d constant, %d on the default activity (%.2f%%)" \
+    $run $pins [dict get $origins simulated] [expr {100.0 * [dict get $origins simulated] / $pins}] \
+    [dict get $origins derived] [expr {100.0 * [dict get $origins derived] / $pins}] \
+    [dict get $origins constant] [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}]]
+  foreach pin $defaulted { puts "power: $run default activity on $pin" }
+  dict set results $run coverage [format "%d of %d pins from the simulation (%.1f%%), %d derived (%.1f%%), %d on the default (%.2f%%)" \
+    [dict get $origins simulated] $pins [expr {100.0 * [dict get $origins simulated] / $pins}] \
+    [dict get $origins derived] [expr {100.0 * [dict get $origins derived] / $pins}] \
+    [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}]]
+  if {[dict get $origins default] > $default_share_limit * $pins} {
+    lappend problems [format "%s leaves %d pins (%.2f%%) on the default activity, limit %.1f%%" \
+      $run [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}] [expr {100.0 * $default_share_limit}]]
+  }
+  set unread {}
+  foreach name $data_ports {
+    if {![dict exists $activity driven $name]} { lappend unread $name }
+  }
+  foreach inst $gates {
+    set name [string map {\\ {}} [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $activity driven $name/[[$iterm getMTerm] getName]]} {
+        lappend unread $name/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $unread]} {
+    lappend problems "$run has no simulated activity for [llength $unread] input ports and clock gate outputs, first [lrange $unread 0 4]"
+  }
+
+  # SRAM estimate
+  # each cycle with the chip enable high is one access at the energy that the specification's figure
+  # gives at one access per core cycle
+  set sram_power 0.0
+  foreach macro $macros {
+    lassign [get_property [get_pins [escaped $macro/ce_in]] activity] density duty origin
+    if {$origin ne "saif"} {
+      lappend problems "$run has no simulated chip enable for $macro"
+      continue
+    }
+    set macro_power [expr {$duty * $access_energy / ($core_period * 1e-12)}]
+    dict set results $run sram $macro [list $duty $macro_power]
+    set sram_power [expr {$sram_power + $macro_power}]
+  }
+  dict set results $run sram_total $sram_power
 
   report_power
   set json_file $activity_dir/$run.power.json
@@ -268,55 +417,117 @@ foreach run $runs {
     dict set results $run $kind [expr {1000.0 * $cells}]
   }
 
-  set clock_power 0.0
-  dict for {driver capacitance} $clock_loads {
-    if {![dict exists $activity toggle_counts $driver]} { error "power: no activity for the clock net of $driver" }
-    set rate [expr {[dict get $activity toggle_counts $driver] / 2.0 / ([dict get $activity duration] * 1e-12)}]
-    set clock_power [expr {$clock_power + $capacitance * $supply * $supply * $rate}]
+  # leakage by threshold voltage
+  foreach vt {L R SL} {
+    set vt_file $activity_dir/$run.leakage_$vt.json
+    report_power -instances [dict get $vt_cells $vt] -format json -digits 9 > $vt_file
+    set vt_input [open $vt_file]
+    set vt_text [read $vt_input]
+    close $vt_input
+    set leakage 0.0
+    foreach {match value} [regexp -all -inline {"leakage": ([-+0-9.eE]+)} $vt_text] {
+      set leakage [expr {$leakage + $value}]
+    }
+    dict set results $run leakage_$vt [expr {1000.0 * $leakage}]
   }
-  dict set results $run clock [expr {1000.0 * $clock_power}]
-  dict set results $run total [expr {[dict get $results $run total] + 1000.0 * $clock_power}]
+
+  if {$tree_built} {
+    dict set results $run clock [expr {1000.0 * [dict get $power Clock total]}]
+  } else {
+    set clock_power 0.0
+    dict for {driver capacitance} $clock_loads {
+      if {![dict exists $activity toggle_counts $driver]} { error "power: no activity for the clock net of $driver" }
+      set rate [expr {[dict get $activity toggle_counts $driver] / 2.0 / ([dict get $activity duration] * 1e-12)}]
+      set clock_power [expr {$clock_power + $capacitance * $supply * $supply * $rate}]
+    }
+    dict set results $run clock [expr {1000.0 * $clock_power}]
+    dict set results $run total [expr {[dict get $results $run total] + 1000.0 * $clock_power}]
+  }
   dict set results $run macro [expr {1000.0 * [dict get $power Macro total]}]
 }
 
 # table
 set full [dict get $results workload total]
+if {$full <= 0.0} {
+  puts "FAIL power: the workload's standard-cell power is $full mW"
+  exit 1
+}
 set lines {}
-lappend lines [format "%-9s %9s %9s %9s %9s %9s %7s %6s %7s %9s %9s" run total internal switching leakage \
-  clock ratio limit result annotated SRAM]
-set failed 0
+lappend lines [format "%-9s %9s %9s %9s %9s %9s %7s %6s %7s %9s" run total internal switching leakage \
+  clock ratio limit result SRAM]
+set failed {}
 foreach run $runs {
   set ratio [expr {[dict get $results $run total] / $full}]
   set limit -
   set result -
   if {[dict exists $limits $run]} {
     set limit [dict get $limits $run]
-    set result [expr {$ratio <= $limit ? "meets" : "misses"}]
-    if {$result eq "misses"} { set failed 1 }
+    set result [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
+    if {$result eq "FAIL"} { lappend failed [format "%s/workload %.1f%% above %.0f%%" $run [expr {100.0 * $ratio}] [expr {100.0 * $limit}]] }
   }
-  lappend lines [format "%-9s %9.3f %9.3f %9.3f %9.3f %9.3f %7.3f %6s %7s %8.1f%% %9.3f" $run \
+  lappend lines [format "%-9s %9.3f %9.3f %9.3f %9.3f %9.3f %7.3f %6s %7s %9.3f" $run \
     [dict get $results $run total] [dict get $results $run internal] [dict get $results $run switching] \
     [dict get $results $run leakage] [dict get $results $run clock] $ratio $limit $result \
-    [dict get $results $run share] [dict get $results $run macro]]
+    [expr {1000.0 * [dict get $results $run sram_total]}]]
 }
 lappend lines ""
-lappend lines [format "Standard-cell power in mW at SS (%.2f V) on the placed database with placement parasitics." $supply]
-lappend lines "The clock tree is not built at placement, so the clocks are ideal and clock power is an estimate."
-lappend lines "The clock column adds the clock nets' wires, estimated as unbuffered trees, and the pins on the"
-lappend lines "nets from the clock ports, at the simulated clock rates. Tree buffers are missing."
-lappend lines "The ratio is that of the total, clock column included, to the workload's total."
-lappend lines "The annotated nets take their activity from the simulation (input ports, flop outputs, clock gate"
-lappend lines "and SRAM outputs); every other net takes the activity that the router propagates through the logic."
-foreach run $runs {
-  lappend lines "  $run: nets [dict get $results $run nets], pins [dict get $results $run pins]"
+set source [expr {$parasitics eq "estimate" ? "parasitics estimated from the placement" : "parasitics from [file tail $parasitics]"}]
+lappend lines [format "Standard-cell power in mW at SS (%.2f V) on %s with %s." $supply [file tail $database] $source]
+if {$tree_built} {
+  lappend lines "Clocks are propagated through the built tree. The clock column is the clock network's cells"
+  lappend lines "(tree buffers and clock gates) and is part of the total."
+} else {
+  lappend lines "The clock tree is not built, so the clocks are ideal and clock power is an estimate."
+  lappend lines "The clock column adds the clock nets' wires, estimated as unbuffered trees, and the pins on the"
+  lappend lines "nets from the clock ports, at the simulated clock rates. Tree buffers are missing."
 }
-lappend lines "The SRAM column is the macro model's power, an estimate, and is not in the total."
+lappend lines "The ratio is that of the total to the workload's total."
+lappend lines [format "Leakage in mW of LVT, RVT and SLVT cells (%d, %d, %d cells):" \
+  [llength [dict get $vt_cells L]] [llength [dict get $vt_cells R]] [llength [dict get $vt_cells SL]]]
+foreach run $runs {
+  lappend lines [format "  %-9s %7.3f %7.3f %7.3f" $run [dict get $results $run leakage_L] [dict get $results $run leakage_R] [dict get $results $run leakage_SL]]
+}
+lappend lines "Pins take their activity from the simulation (ports, flop outputs, clock gate and SRAM pins) or"
+lappend lines "derive it through the logic and the clocks; the rest fall back on the default input activity."
+foreach run $runs {
+  lappend lines "  $run: [dict get $results $run coverage]"
+}
+lappend lines ""
+lappend lines [format "SRAM power in mW, an estimate outside the totals: each cycle with ce_in high is one access of %.3f pJ," \
+  [expr {$access_energy * 1e12}]]
+lappend lines [format "%.1f mW at one access per %.0f ps core cycle. No standby power is added, because the SRAM's Liberty" $macro_mw $core_period]
+lappend lines "gives its leakage at TT, 25 C and 0.7 V only. The Liberty's own figure, not used, is in the last line."
+lappend lines [format "%-44s %13s %13s %13s" macro "workload" "partial" "idle"]
+foreach macro $macros {
+  set cells {}
+  foreach run $runs {
+    if {[dict exists $results $run sram $macro]} {
+      lassign [dict get $results $run sram $macro] duty macro_power
+      lappend cells [format "%4.1f%% %5.3f" [expr {100.0 * $duty}] [expr {1000.0 * $macro_power}]]
+    } else {
+      lappend cells "-"
+    }
+  }
+  lappend lines [format "%-44s %13s %13s %13s" $macro {*}$cells]
+}
+lappend lines [format "%-44s %13.3f %13.3f %13.3f" "total" {*}[lmap run $runs { expr {1000.0 * [dict get $results $run sram_total]} }]]
+lappend lines [format "%-44s %13.3f %13.3f %13.3f" "SRAM Liberty (placeholder)" {*}[lmap run $runs { dict get $results $run macro }]]
+lappend lines ""
+foreach run {partial idle} {
+  set ratio [expr {[dict get $results $run total] / $full}]
+  set limit [dict get $limits $run]
+  lappend lines [format "%s %s/workload standard-cell power %.1f%% (%.3f of %.3f mW), limit %.0f%%" \
+    [expr {$ratio <= $limit ? "PASS" : "FAIL"}] $run [expr {100.0 * $ratio}] [dict get $results $run total] $full [expr {100.0 * $limit}]]
+}
+foreach problem $problems { lappend lines "FAIL $problem" }
+if {[llength $failed] || [llength $problems]} {
+  lappend lines "FAIL power"
+} else {
+  lappend lines "PASS power"
+}
 set table [open $activity_dir/power.rpt w]
 puts $table [join $lines \n]
 close $table
 puts [join $lines \n]
 
-if {$failed} {
-  puts "FAIL a power ratio is above its limit"
-  exit 1
-}
+if {[llength $failed] || [llength $problems]} { exit 1 }
