@@ -6,13 +6,18 @@ set -e
 build=$(realpath "$1")
 top=$2
 shift 2
-work=$build/equiv
+netlist=${EQUIV_NETLIST:-$build/synth.v}
+work=$build/equiv_$(basename "$netlist" .v)
+removed=""
+for port in ${EQUIV_REMOVE_PORTS:-}; do
+  removed="$removed --remove-port $port"
+done
 rm -rf "$work"
 mkdir -p "$work/in"
 liberty=$FLOW_HOME/platforms/asap7/lib/NLDM
 gatesyn ref --top "$top" --lib "$liberty/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" --lib "$liberty/fakeram_256x64.lib" \
-  --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
-cp "$build/synth.v" "$work/in/net.v"
+  --findings "$work/in/findings.txt" $removed -o "$work/in/ref.v" "$@"
+python3 "$(dirname "$0")/netlist_copy.py" "$netlist" "$work/in/net.v" ${EQUIV_REMOVE_PORTS:-}
 cp -r "$build/stages" "$work/in/stages"
 libraries=""
 for vt in L R SL; do
