@@ -132,3 +132,35 @@ specification and the run that covers it. Run names are the testbench's
        and the model. Open: a wider intermediate or a range check that clears
        the valid flag.
      - ``limits`` (this frame, checked against the model)
+   * - C7
+     - The crossing check of sign-off found ``rst_n`` and ``hresetn``
+       reaching about 2,800 registers and clock-gate enables past their
+       synchronizers. The test-mode bypass of each reset synchronizer was a
+       mux behind the second stage, which synthesis mapped to an OA222 with a
+       redundant term in which the raw reset stays live with ``test_mode``
+       held low.
+     - medium
+     - The bypass now acts on the stages' asynchronous clear
+       (``test_mode & rst_n``), so the synchronizer's output is its second
+       stage alone; in test mode the reset still follows its pin both ways.
+     - sign-off ``crossings``; ``reset_both`` (scan mode under both resets),
+       ``make reset-fourstate``
+   * - C8
+     - Each SRAM input asks for 50 ps of hold. Hung on a leaf of the register
+       tree, the macros were clocked 50 to 170 ps after the registers that
+       write them, and hold repair added 18,236 buffers.
+     - medium
+     - Each macro has a clock buffer of its own beside its pin, fed from the
+       level of the tree that clocks it about 60 ps before the mean register
+       arrival; setup into the macro and from its output register keep their
+       slack.
+     - runs r05 to r08 (``runs/``); sign-off ``slack``
+   * - C9
+     - Scan chains stitched before the clock tree, in slices along the block,
+       put successive flops on different branches (580 hold misses on SI pins)
+       and began the eastern chains 400 um from ``scan_in`` on the west edge.
+     - medium
+     - Each chain takes a band of the block, east along its lower half and
+       back west along its upper half, and the chains are stitched again after
+       the tree, leaf by leaf.
+     - run r08; ``make scan-shift`` on the routed netlist

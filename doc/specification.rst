@@ -381,3 +381,32 @@ The die is sized at 63% utilization of standard cells (after scan
 replacement) plus macros over the core. With about 11,200 um2 of macros and
 about 13,000 um2 of cells the core is near 38,500 um2, which at 5:1 is about
 440 x 88 um, leaving a logic band of about 44 um under the macro row.
+
+Clock trees and scan
+--------------------
+
+Each clock has a tree of its own, built after placement at the slow corner
+and checked at the fast one. Nets of the tree that feed only other tree
+buffers form the trunk, which routes on M6 and M7 with double spacing. Clock
+gates sit on the tree like registers, and their branches are balanced with
+the rest.
+
+The SRAM clock pins are taken off before the tree is built. Each macro then
+gets a clock buffer of its own beside its pin, fed from the level of the tree
+that clocks it about 60 ps before the mean register arrival at SS. The macro
+inputs ask for 50 ps of hold, which this lead covers, while the paths into the
+macro and from its output register keep their setup slack.
+
+Port budgets count from the mean clock arrival, so the registers at the ports
+are held near it. After the tree, a port register clocked after the mean
+takes its leaf buffer's input one buffer higher. After routing, on extracted
+wires, a leaf whose port registers lie more than 18 ps from the mean takes
+one buffer less or one more. The target is 30 ps at SS and FF.
+
+The eight scan chains are stitched again once the tree exists. Each takes a
+band of the block from south to north, runs east along the lower half of the
+band and back west along the upper half, so that both ends lie at the scan
+ports on the west edge, and takes its flops leaf by leaf of the tree, so that
+neighbours in a chain share a clock buffer. The fabric-clock flops of a chain
+sit at the turn, between two lockup latches, and every chain starts and ends
+on the core clock. Each port has a buffer, and ``scan_en`` has a buffer tree.
