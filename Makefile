@@ -30,7 +30,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv
+.PHONY: synth floorplan scan pdn place cts grt route eco final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv equiv-final
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC) tools/synth.tcl,$(synth_command))
@@ -48,7 +48,7 @@ place: pdn
 	$(call stage,place,$(BUILD_DIR)/pdn.def $(SDC) flow/place.tcl $(FLOW_COMMON),$(call pnr_command,flow/place.tcl))
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/place.def $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/scan_chains.tcl,$(call pnr_command,flow/cts.tcl))
+	$(call stage,cts,$(BUILD_DIR)/place.def $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/scan_chains.tcl flow/clock_tree.tcl,$(call pnr_command,flow/cts.tcl))
 
 ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/route_settings.tcl
 
@@ -59,7 +59,7 @@ route: grt
 	$(call stage,route,$(BUILD_DIR)/grt.def $(SDC) flow/route.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/route.tcl))
 
 eco: route
-	$(call stage,eco,$(BUILD_DIR)/route.def $(SDC) flow/eco.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/eco.tcl))
+	$(call stage,eco,$(BUILD_DIR)/route.def $(SDC) flow/eco.tcl flow/scan_chains.tcl flow/clock_tree.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/eco.tcl))
 
 final: eco
 	$(call stage,final,$(BUILD_DIR)/eco.def $(SDC) flow/final.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/final.tcl))
@@ -93,29 +93,47 @@ check-route-fault: final
 	@grep '^FAIL route_unrouted: 1 signal nets without wire' $(BUILD_DIR)/check_route_fault.log
 	@echo "route check failed on the unrouted net, as it must"
 
-ci-flow: check-floorplan check-floorplan-fault
+ci-flow: check-floorplan check-floorplan-fault check-route check-route-fault reset-fourstate reset-fourstate-fault scan-shift scan-shift-fault
 
 equiv: synth
 	$(equiv_command)
 
+# the routed netlist against the RTL, with the scan outputs taken off both
+equiv-final: final
+	EQUIV_NETLIST=$(BUILD_DIR)/final.v EQUIV_REMOVE_PORTS=scan_out $(equiv_command)
+
 # sign-off checks run in CI
 SIGNOFF_CONFIG := signoff/monoceros.toml
 SIGNOFF_OUT := build/signoff
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
+FUNCTION_JOBS ?= 6
 
-.PHONY: function early ci
+.PHONY: function early ci ci-layout
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-ci: function ci-flow early equiv
+# the whole sign-off outside CI: every stage to the GDS, the command on the result, and the project's own
+# checks, which all run even where one fails
+.PHONY: signoff
+signoff: final
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault || status=1; \
+	exit $$status
 
-# layout picture for the README, drawn by OpenROAD's viewer from the placed DEF
-picture: place
-	PICTURE_DEF=$(BUILD_DIR)/place.def PICTURE_PNG=doc/images/placed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+# the function checks run beside the layout, which keeps its own thread count
+ci:
+	$(MAKE) -j 2 function ci-layout
+
+ci-layout: ci-flow early equiv-final
+
+# layout picture for the README, drawn by OpenROAD's viewer from the routed DEF
+picture: final
+	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=doc/images/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 include power/power.mk
 

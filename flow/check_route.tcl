@@ -111,6 +111,8 @@ if {[file exists $drc_report]} {
 result route_drc [expr {$markers == 0}] "$markers router DRC markers"
 
 # slack at both corners on the parasitics of the routed database
+# the layout's sign-off estimate stays off here, so the figures are the timer's own, as sign-off reads them
+set_signoff_aim -off
 read_spef $parasitics
 with_output_to_variable setup_text { report_worst_slack -max -digits 3 }
 with_output_to_variable hold_text { report_worst_slack -min -digits 3 }

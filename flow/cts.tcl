@@ -4,11 +4,13 @@ source $flow/corners.tcl
 set_thread_count $threads
 read_db $build/place.odb
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_signoff_aim
 
 source $flow/scan_chains.tcl
+source $flow/clock_tree.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -34,36 +36,6 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # each macro gets a buffer of its own beside its clock pin, fed from a net of the ungated tree that
 # arrives early enough for the macro to be clocked sram_clock_lead ahead of the registers around it,
 # because its inputs ask for 50 ps of hold, which would otherwise cost a chain of hold buffers a pin
-proc tree_cell {inst} {
-  set master [[$inst getMaster] getName]
-  expr {[string match BUF* $master] || [string match CKINV* $master] || [string match INV* $master]}
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-  }
-  return ""
-}
-proc ungated {net} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    foreach bterm [$net getBTerms] { return [expr {[$bterm getName] eq "clk"}] }
-    set driver [net_driver $net]
-    if {$driver eq "" || ![tree_cell $driver]} { return 0 }
-    set net [[$driver findITerm A] getNet]
-    if {$net eq "NULL"} { return 0 }
-  }
-  return 0
-}
-proc late_arrival {pin corner} {
-  with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-  set head "(clk ^) r "
-  set at [string first $head $text]
-  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
-    error "cts: no arrival read at $pin"
-  }
-  return $late
-}
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
@@ -133,41 +105,19 @@ foreach entry $sram_pins {
 }
 
 # registers at the ports near the mean arrival
-# a port register that the tree clocks late takes the input of its leaf buffer one buffer further up,
+# a port register that the tree clocks after the mean takes the input of its leaf buffer one buffer further up,
 # because port budgets count from the mean arrival and late input registers cost hold buffers at the edge
-proc pull_up {pin} {
-  set driver [net_driver [$pin getNet]]
-  if {$driver eq ""} { return "" }
-  set master [[$driver getMaster] getName]
-  if {[string match ICG* $master]} { return [pull_up [$driver findITerm CLK]] }
-  if {![string match BUF* $master]} { return "" }
-  set input [$driver findITerm A]
-  set upper [net_driver [$input getNet]]
-  if {$upper eq "" || ![string match BUF* [[$upper getMaster] getName]]} { return "" }
-  $input disconnect
-  $input connect [[$upper findITerm A] getNet]
-  return $driver
-}
-set port_pins {}
-foreach pin [concat [get_fanout -from [get_ports $port_inputs] -endpoints_only] [get_fanin -to [get_ports $port_outputs] -startpoints_only]] {
-  set name [get_full_name $pin]
-  if {![regexp {^(.*)/[^/]+$} $name -> inst_name]} { continue }
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} { continue }
-  if {[string match ICG* [[$inst getMaster] getName]]} { continue }
-  dict set port_pins $inst_name [$inst findITerm CLK]
-}
-for {set round 0} {$round < 3} {incr round} {
+set port_pins [port_register_pins $block $port_inputs $port_outputs]
+for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set mean [mean_clock_arrival clk slow]
   set pulled {}
   dict for {name pin} $port_pins {
-    if {[clock_source [$pin getNet]] ne "clk"} { continue }
     if {[late_arrival $name/CLK slow] - $mean <= $port_register_late} { continue }
     set leaf [[$pin getNet] getName]
     if {[dict exists $pulled $leaf]} { continue }
     set moved [pull_up $pin]
-    if {$moved ne ""} { dict set pulled $leaf [$moved getName] }
+    if {[llength $moved]} { dict set pulled $leaf [[lindex $moved 0] getName] }
   }
   puts "cts: [dict size $pulled] leaves of port registers pulled up in round $round"
   if {![dict size $pulled]} { break }
@@ -203,6 +153,7 @@ puts "cts: [llength $trunk] trunk nets on $clock_trunk_layers"
 # port budgets from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 write_db $build/cts_tree.odb

@@ -2,14 +2,80 @@ set flow [file dirname [info script]]
 source $flow/settings.tcl
 source $flow/corners.tcl
 source $flow/route_settings.tcl
+source $flow/scan_chains.tcl
+source $flow/clock_tree.tcl
 set_thread_count $threads
 read_db $build/route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# port registers onto the mean arrival
+# routing moves the clocks of the port registers by tens of picoseconds, so on the extracted wires a late
+# port register is pulled up one buffer and an early one's leaf takes one buffer more, and the clock nets
+# that changed are routed again
+# below a clock gate the leaf cannot move, so the gate's own clock pin is pulled with all that it clocks
+proc pull_up_through_gate {pin} {
+  set changed [pull_up $pin]
+  if {[llength $changed]} { return $changed }
+  set driver [net_driver [$pin getNet]]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return {} }
+  set gate [net_driver [[$driver findITerm A] getNet]]
+  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $gate in $::gates_pulled} { return {} }
+  lappend ::gates_pulled $gate
+  pull_up [$gate findITerm CLK]
+}
+
+set port_register_window 30
+set block [ord::get_db_block]
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set port_pins [port_register_pins $block $port_inputs $port_outputs]
+set index 0
+for {set round 0} {$round < 2} {incr round} {
+  set_signoff_aim -off
+  extract_parasitics -for_timing
+  set mean [mean_clock_arrival clk slow]
+  set late {}
+  set early [dict create]
+  dict for {name pin} $port_pins {
+    set offset [expr {[late_arrival $name/CLK slow] - $mean}]
+    if {$offset > $port_register_window} {
+      lappend late $pin
+    } elseif {$offset < -$port_register_window} {
+      dict set early [[$pin getNet] getName] $pin
+    }
+  }
+  set_signoff_aim
+  if {![llength $late] && ![dict size $early]} { break }
+  global_route -start_incremental
+  set touched {}
+  set pulled {}
+  set ::gates_pulled {}
+  foreach pin $late {
+    set leaf [[$pin getNet] getName]
+    dict unset early $leaf
+    if {$leaf in $pulled} { continue }
+    set changed [pull_up_through_gate $pin]
+    if {![llength $changed]} { continue }
+    lappend touched {*}[lrange $changed 1 end]
+    lappend pulled $leaf
+  }
+  dict for {leaf pin} $early {
+    lappend touched {*}[lrange [push_down $block $pin $delay_master $index] 1 end]
+    incr index
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_clock_drc.rpt
+  puts "eco: round $round, [llength $late] port registers late and [dict size $early] leaves early beyond $port_register_window ps, $index delayed in all, [llength [lsort -unique $touched]] nets routed again"
+}
 
 # last setup, hold and limit misses, repaired on extracted wires and routed again
 repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \

@@ -33,7 +33,8 @@ write_spef $build/final.spef
 write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fakeram.*} \
   -cells [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] $build/final.gds
 
-# timing of the final database at both corners
+# timing of the final database at both corners, without the layout's sign-off estimate
+set_signoff_aim -off
 read_spef $build/final.spef
 set report $build/final_timing.rpt
 report_worst_slack -max -digits 1 > $report

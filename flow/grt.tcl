@@ -6,6 +6,7 @@ set_thread_count $threads
 read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -17,6 +18,13 @@ global_route -congestion_report_file $build/grt_congestion.rpt -verbose
 # repair on the global routes
 estimate_parasitics -global_routing
 repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# leakage
+# cells with slack to spare go back to slower and smaller variants, because the SLVT cells that setup
+# repair chose decide the idle power
+repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

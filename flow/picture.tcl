@@ -6,10 +6,5 @@ foreach vt {L R SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_def $::env(PICTURE_DEF)
 
-# cells and macros only, no wires or grid
-gui::set_display_controls "Layers/*" visible false
-gui::set_display_controls "Nets/*" visible false
-gui::set_display_controls "Shape Types/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible false
-gui::set_display_controls "Instances/*" visible true
+# the viewer's display controls need a window, so the picture shows every layer
 save_image -resolution 0.5 $::env(PICTURE_PNG)

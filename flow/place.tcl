@@ -4,6 +4,8 @@ source $flow/libraries.tcl
 set_thread_count $threads
 read_db $build/pdn.odb
 read_sdc $::env(SDC)
+# the layout leaves scan_en free, so that repair sees the slew on its tree; the sign-off modes hold it
+unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -61,6 +63,10 @@ while {1} {
   puts "scan: scan_en level $level has $index buffers"
   incr level
 }
+
+# a buffer at every port, after the chains and the enable tree have their ports
+buffer_ports
+detailed_placement
 
 estimate_parasitics -placement
 repair_design

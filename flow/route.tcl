@@ -6,6 +6,7 @@ set_thread_count $threads
 read_db $build/grt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_extraction_rules_file $platform/rcx_patterns.rules

@@ -73,6 +73,30 @@ proc u_turn_leaves {flops} {
   return $order
 }
 
+# the buffer that drives an output port, or none
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# the net behind an input port's buffer, or the port's own net
+proc port_side_net {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { return $output }
+    }
+  }
+  return $net
+}
+
 # eight chains in bands from south to north, each ordered by the given proc
 proc stitch_chains {block order} {
   global scan_chains lockup_cell
@@ -115,7 +139,7 @@ proc stitch_chains {block order} {
     set sequence [concat [lreplace $sequence $index $index] [list [lindex $sequence $index]]]
     lappend chain_lengths [llength $sequence]
 
-    set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set previous [port_side_net [[$block findBTerm "scan_in\[$chain\]"] getNet]]
     set previous_inst ""
     foreach inst $sequence {
       # a lockup latch on the launching clock holds the bit for half a cycle where the chain passes to the
@@ -141,8 +165,13 @@ proc stitch_chains {block order} {
       set previous_inst $inst
     }
 
-    # the chain end takes the place of the tie cell that held the output low
+    # the chain end takes the place of the tie cell that held the output low, or drives the port's buffer
     set output [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    set port_buffer [port_buffer $output]
+    if {$port_buffer ne ""} {
+      [$port_buffer findITerm A] connect $previous
+      continue
+    }
     foreach iterm [$output getITerms] {
       set driver [$iterm getInst]
       if {[$iterm isOutputSignal] && [string match TIE* [[$driver getMaster] getName]]} {
@@ -160,7 +189,13 @@ proc stitch_chains {block order} {
 proc unstitch_chains {block} {
   global scan_chains
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    [$block findBTerm "scan_out\[$chain\]"] connect [odb::dbNet_create $block "scan_out_open_$chain"]
+    set bterm [$block findBTerm "scan_out\[$chain\]"]
+    set port_buffer [port_buffer [$bterm getNet]]
+    if {$port_buffer ne ""} {
+      [$port_buffer findITerm A] disconnect
+    } else {
+      $bterm connect [odb::dbNet_create $block "scan_out_open_$chain"]
+    }
   }
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -181,6 +216,8 @@ proc unstitch_chains {block} {
       set net [[$inst findITerm Y] getNet]
       if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} { continue }
       if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} { continue }
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL" && [llength [$input getBTerms]]} { continue }
       lappend dead $inst
     }
     if {![llength $dead]} { break }

@@ -2,9 +2,12 @@ Runs
 ====
 
 Each row is a layout run of the full design at LANES = 8, timed at SS
-(0.63 V, 100 C) with 5% OCV and the specification's uncertainties, with ideal
-clocks and placement parasitics. Overflow and DRC counts need a routed
-database, which no run has reached yet.
+(0.63 V, 100 C) with 5% OCV and the specification's uncertainties. Up to r04
+the clocks are ideal and the parasitics are placement estimates; r05 to r09
+are timed by the flow after the clock tree (SS for setup, FF for hold); from
+r10 the figures are sign-off's own, on its extraction of the routed database,
+worst over both modes and the SS, TT and FF corners. Overflow counts the
+gcell edges over their adjusted capacity at global routing.
 
 .. list-table::
    :header-rows: 1
@@ -54,5 +57,32 @@ database, which no run has reached yet.
      - not routed
      - not routed
      - 15,874 standard cells
+   * - r05 to r09
+     - working tree before 80e207e
+     - clock tree, r09 global route
+     - see ``r05-clock-tree-and-hold.rst``
+     -
+     -
+     - r09: 200 edges, all with free tracks
+     - not routed
+     -
+   * - r10
+     - dacd185 with the flow of 80e207e
+     - GDS
+     - +80 (sign-off)
+     - 0
+     - +7.2 (sign-off)
+     - 200 edges, all with free tracks
+     - 0 router markers
+     - 17,144 standard cells
+   * - r11
+     - 250e968 with scan_en free, a buffer at every port and power recovery at global route
+     - GDS, full sign-off
+     - +81.3 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 261 edges, all with free tracks
+     - 0 router markers; deck: 9 M7.W.2, 6,466 V6.S.1-2-3
+     - 17,161 standard cells
 
 Records of the runs that decided something are beside this table.
