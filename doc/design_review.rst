@@ -140,9 +140,13 @@ specification and the run that covers it. Run names are the testbench's
        redundant term in which the raw reset stays live with ``test_mode``
        held low.
      - medium
-     - The bypass now acts on the stages' asynchronous clear
-       (``test_mode & rst_n``), so the synchronizer's output is its second
-       stage alone; in test mode the reset still follows its pin both ways.
+     - The stages now load the pin's level asynchronously while
+       ``test_mode`` is high or the pin is low, so the synchronizer's output
+       is its second stage alone and in test mode the reset still follows its
+       pin both ways. A clear and a set as two asynchronous controls were
+       tried first; the sign-off mutation tool cannot read a register with
+       two. In RTL simulation a pin that rises while ``test_mode`` stays high
+       reaches the stages at the next clock edge, in the netlist at once.
      - sign-off ``crossings``; ``reset_both`` (scan mode under both resets),
        ``make reset-fourstate``
    * - C8

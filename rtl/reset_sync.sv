@@ -7,20 +7,17 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
-  logic test_release;
+  logic load;
 
-  // in test mode a high pin clears both stages at once, so the reset follows its pin both ways; a mux
+  // in test mode the stages load the pin's level at once, so the reset follows its pin both ways; a mux
   // behind the stages would let the raw reset reach every register that the reset feeds
-  assign test_release = test_mode & async_reset_n;
+  assign load = !async_reset_n || test_mode;
 
   // assert at once, release on the second edge
-  always_ff @(posedge clk or negedge async_reset_n or posedge test_release) begin
-    if (!async_reset_n) begin
-      stage1 <= 1'b1;
-      stage2 <= 1'b1;
-    end else if (test_release) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
+  always_ff @(posedge clk or posedge load) begin
+    if (load) begin
+      stage1 <= !async_reset_n;
+      stage2 <= !async_reset_n;
     end else begin
       stage1 <= 1'b0;
       stage2 <= stage1;
