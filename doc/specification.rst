@@ -398,11 +398,13 @@ inputs ask for 50 ps of hold, which this lead covers, while the paths into the
 macro and from its output register keep their setup slack.
 
 Port budgets count from the mean clock arrival, so the registers at the ports
-are held near it. After the tree, a port register clocked after the mean
-takes its leaf buffer's input one buffer higher. After routing, on extracted
-wires, a port register more than 30 ps late is pulled one buffer higher (its
-clock gate's clock pin, where a gate stands between), and the leaf of one more
-than 30 ps early takes one buffer more. The target is 30 ps at SS and FF.
+are held near it. After the tree, a port register clocked more than 15 ps
+after the mean takes its leaf buffer's input one buffer higher. After
+routing, on extracted wires, a port register more than 25 ps late is pulled
+one buffer higher (its clock gate's clock pin, where a gate stands between),
+and the leaf of one more than 25 ps early takes one buffer more. Arrivals are
+taken midway between early and late, as the mean is. The target is 30 ps at
+SS and FF.
 
 The eight scan chains are stitched again once the tree exists. Each takes a
 band of the block from south to north, runs east along the lower half of the

@@ -23,14 +23,24 @@ proc ungated {net} {
   return 0
 }
 
-proc late_arrival {pin corner} {
+proc arrivals {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   set head "(clk ^) r "
   set at [string first $head $text]
   if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
     error "clock tree: no arrival read at $pin"
   }
-  return $late
+  list $early $late
+}
+
+proc late_arrival {pin corner} {
+  lindex [arrivals $pin $corner] 1
+}
+
+# midway between early and late, as the mean arrival that port budgets count from
+proc middle_arrival {pin corner} {
+  lassign [arrivals $pin $corner] early late
+  expr {($early + $late) / 2}
 }
 
 # registers whose data pin an input port reaches or that drive an output port, by name

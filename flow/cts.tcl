@@ -113,7 +113,7 @@ for {set round 0} {$round < 4} {incr round} {
   set mean [mean_clock_arrival clk slow]
   set pulled {}
   dict for {name pin} $port_pins {
-    if {[late_arrival $name/CLK slow] - $mean <= $port_register_late} { continue }
+    if {[middle_arrival $name/CLK slow] - $mean <= $port_register_late} { continue }
     set leaf [[$pin getNet] getName]
     if {[dict exists $pulled $leaf]} { continue }
     set moved [pull_up $pin]

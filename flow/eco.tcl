@@ -30,7 +30,7 @@ proc pull_up_through_gate {pin} {
   pull_up [$gate findITerm CLK]
 }
 
-set port_register_window 30
+set port_register_window 25
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_pins [port_register_pins $block $port_inputs $port_outputs]
@@ -42,7 +42,7 @@ for {set round 0} {$round < 2} {incr round} {
   set late {}
   set early [dict create]
   dict for {name pin} $port_pins {
-    set offset [expr {[late_arrival $name/CLK slow] - $mean}]
+    set offset [expr {[middle_arrival $name/CLK slow] - $mean}]
     if {$offset > $port_register_window} {
       lappend late $pin
     } elseif {$offset < -$port_register_window} {
