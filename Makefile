@@ -48,9 +48,9 @@ place: pdn
 	$(call stage,place,$(BUILD_DIR)/pdn.def $(SDC) flow/place.tcl $(FLOW_COMMON),$(call pnr_command,flow/place.tcl))
 
 cts: place
-	$(call stage,cts,$(BUILD_DIR)/place.def $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/scan_chains.tcl flow/clock_tree.tcl,$(call pnr_command,flow/cts.tcl))
+	$(call stage,cts,$(BUILD_DIR)/place.def $(SDC) flow/cts.tcl flow/settings.tcl flow/corners.tcl flow/scan_chains.tcl flow/clock_tree.tcl tools/layout.tcl,$(call pnr_command,flow/cts.tcl))
 
-ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/route_settings.tcl
+ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/route_settings.tcl tools/layout.tcl
 
 grt: cts
 	$(call stage,grt,$(BUILD_DIR)/cts.def $(SDC) flow/grt.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/grt.tcl))

@@ -1,5 +1,6 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 set_thread_count $threads
 
@@ -96,7 +97,7 @@ foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} { incr unrouted }
 }
 result route_unrouted [expr {$unrouted == 0}] "$unrouted signal nets without wire"
-set wiring [check_wiring]
+set wiring [wiring_faults]
 result route_wiring [expr {$wiring == 0}] "$wiring opens, dead ends or rings in the wires"
 set drc_report $build/check_route_drc.rpt
 drt::check_drc -output_file $drc_report
@@ -112,7 +113,7 @@ result route_drc [expr {$markers == 0}] "$markers router DRC markers"
 
 # slack at both corners on the parasitics of the routed database
 # the layout's sign-off estimate stays off here, so the figures are the timer's own, as sign-off reads them
-set_signoff_aim -off
+signoff_estimate 0
 read_spef $parasitics
 with_output_to_variable setup_text { report_worst_slack -max -digits 3 }
 with_output_to_variable hold_text { report_worst_slack -min -digits 3 }

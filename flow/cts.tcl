@@ -1,5 +1,6 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 set_thread_count $threads
 read_db $build/place.odb
@@ -7,7 +8,7 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_signoff_aim
+signoff_estimate 1
 
 source $flow/scan_chains.tcl
 source $flow/clock_tree.tcl
@@ -29,8 +30,7 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -apply_ndr none
+build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_slew
 
 # SRAM clock pins onto the register tree
 # each macro gets a buffer of its own beside its clock pin, fed from a net of the ungated tree that
@@ -147,7 +147,7 @@ foreach net [$block getNets] {
 foreach net $trunk {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_net_routing -layers $clock_trunk_layers [lmap net $trunk { get_nets [$net getName] }]
+keep_net_layers $clock_trunk_layers [lmap net $trunk { get_nets [$net getName] }]
 puts "cts: [llength $trunk] trunk nets on $clock_trunk_layers"
 
 # port budgets from the built tree

@@ -1,5 +1,6 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 source $flow/scan_chains.tcl
@@ -36,8 +37,8 @@ set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_pins [port_register_pins $block $port_inputs $port_outputs]
 set index 0
 for {set round 0} {$round < 2} {incr round} {
-  set_signoff_aim -off
-  extract_parasitics -for_timing
+  signoff_estimate 0
+  extract_for_timing
   set mean [mean_clock_arrival clk slow]
   set late {}
   set early [dict create]
@@ -49,7 +50,7 @@ for {set round 0} {$round < 2} {incr round} {
       dict set early [[$pin getNet] getName] $pin
     }
   }
-  set_signoff_aim
+  signoff_estimate 1
   if {![llength $late] && ![dict size $early]} { break }
   global_route -start_incremental
   set touched {}
@@ -78,15 +79,14 @@ for {set round 0} {$round < 2} {incr round} {
 }
 
 # last setup, hold and limit misses, repaired on extracted wires and routed again
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $hold_margin \
-  -route_args [list -output_drc $build/eco_drc.rpt]
-set markers [finish_route]
+repair_routed $eco_setup_margin $hold_margin $build/eco_drc.rpt
+set markers [mend_route_markers]
 puts "eco: $markers router markers left"
 
 write_db $build/eco.odb
 write_def $build/eco.def
 
-extract_parasitics -for_timing
+extract_for_timing
 set report $build/eco_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report

@@ -1,5 +1,6 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 set_thread_count $threads
@@ -19,7 +20,7 @@ global_connect
 check_placement -verbose
 
 # checks of the routed database
-set wiring_faults [check_wiring]
+set wiring_faults [wiring_faults]
 drt::check_drc -output_file $build/final_drc.rpt
 puts "final: $wiring_faults wiring faults"
 
@@ -30,11 +31,11 @@ write_verilog $build/final.v
 # parasitics and the layout
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/final.spef
-write_gds -tech $platform/KLayout/asap7.lyt -allow_empty {fakeram.*} \
-  -cells [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] $build/final.gds
+stream_gds $platform/KLayout/asap7.lyt [glob $platform/gds/asap7sc7p5t_28_*_220121a.gds] {fakeram.*} \
+  $build/final.gds
 
 # timing of the final database at both corners, without the layout's sign-off estimate
-set_signoff_aim -off
+signoff_estimate 0
 read_spef $build/final.spef
 set report $build/final_timing.rpt
 report_worst_slack -max -digits 1 > $report

@@ -1,5 +1,6 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 set_thread_count $threads
@@ -18,7 +19,7 @@ write_db $build/route.odb
 write_def $build/route.def
 
 # timing on extracted wires
-extract_parasitics -for_timing
+extract_for_timing
 set report $build/route_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
