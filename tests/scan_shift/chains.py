@@ -58,7 +58,10 @@ def next_stage(netlist, net):
         if current in seen:
             continue
         seen.add(current)
-        for port in netlist.alias.get(current, []):
+        ports = list(netlist.alias.get(current, []))
+        if current.startswith("scan_out["):
+            ports.append(current)
+        for port in ports:
             if port.startswith("scan_out["):
                 found.append(("port", port, inverters, None))
         for name, pin in netlist.sinks.get(current, []):
