@@ -84,5 +84,27 @@ gcell edges over their adjusted capacity at global routing.
      - 261 edges, all with free tracks
      - 0 router markers; deck: 9 M7.W.2, 6,466 V6.S.1-2-3
      - 17,161 standard cells
+   * - r12a to r12e
+     - d66324e and a40cf3f, with the port-register changes of ``r12-port-registers.rst``
+     - r12a, r12d, r12e: GDS; r12b, r12c: stopped at global route
+     - r12e: +61.7 (route check)
+     - 0
+     - r12e: +8.3 (route check)
+     - r12e: not kept (its logs were overwritten by r13)
+     - 0 router markers
+     -
+   * - r13
+     - 7acb50a
+     - GDS, full sign-off
+     - +104.1 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 298 edges, all with free tracks
+     - 0 router markers, deck clean
+     - 17,349 standard cells
 
 Records of the runs that decided something are beside this table.
+
+``signoff.csv`` is written by the sign-off command (``signoff run
+signoff/monoceros.toml --record``) from run r13, and its ``record`` check
+compares later runs with it.

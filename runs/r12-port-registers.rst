@@ -47,7 +47,14 @@ project's clock report (``make clock-report``) on the extracted wires:
      - -50.9 ps (ingest), +26.8 ps worst at FF
      - the best; kept
 
-The run that ends this session is r12e's flow on the reset synchronizer of
-C7. A finer step would need delay cells of a few picoseconds in the leaves of
-early groups, or the groups' clock gates placed with their own branch of the
-tree; neither was tried, and the item stays in ``signoff/pending``.
+r12e also showed the cause of the overshoot: both stages compared each port
+register's late arrival with the mean of the middle arrivals that port budgets
+count from, so the 5% derate (about 20 ps at SS) counted as lateness. Run r13
+(7acb50a) takes middle arrivals in both stages, pulls at the tree only
+registers more than 15 ps late, and corrects beyond 25 ps after routing.
+Its clock report puts every port register within 39.6 ps of the mean at SS
+and 29.6 ps at FF: inside sign-off's 47.6 ps, still outside the plan's 30 ps
+at SS, because the gated groups still move by whole buffer levels. A finer
+step would need delay cells of a few picoseconds in the leaves of early
+groups, or the groups' clock gates given a branch of the tree of their own;
+neither was tried.

@@ -9,88 +9,103 @@ squares, labels every point moving or static, and shifts two earlier frames of
 static points by the sensor's displacement. It is a flat hard macro in ASAP7 at
 1.05 GHz, with sixteen fakeram_256x64 SRAMs, `LANES = 8`.
 
-![placed layout](doc/images/placed.png)
+![routed layout](doc/images/routed.png)
 
-The picture is the placed database of d6fd7df: frame memory (eight macros)
-at the west end of the north edge, history memory (eight) at the east end, the
-logic band below them, and the M8/M9 power mesh.
+The picture is the routed database of run r13, every layer drawn: the
+sixteen SRAMs in one row along the north edge (frame memory west, history
+memory east), the logic band below them, and the M7, M8 and M9 power straps
+over all.
 
 ## Targets and results
 
-The design is not signed off. The layout has reached placement; the clock
-tree, routing, GDS and the full sign-off run are open. Figures are from the
-commit and run named in each row. The RTL, constraints and flow have not
-changed since d6fd7df; later commits touch the testbench, power scripts and
-documents, and the sign-off bench check at the latest commit repeats the
-frame period and turnaround below.
+The design is not signed off. The full sign-off run on run r13's layout
+(commit 7acb50a; later commits move the layout tool's own commands into
+`tools/`, and CI's clean build of 869644c gave a routed netlist with the same
+checksum) ends in SIGNOFF FAIL on two listed items (IR drop on VDD and three slew pins); 26 checks pass, with every miss
+listed in `signoff/pending` and in the status below. Sign-off's figures are
+the worst over the `func` and `shift` modes; the project's own figures come
+from `make check-route`, `make clock-report` and `make power` on the same
+database.
 
-| target | specification | measured | source |
+| target | specification | measured (run r13) | source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 952 ps, slack >= 0 | +31 ps, TNS 0 (placed, ideal clocks) | run r04, d6fd7df |
-| fabric clock | 2.5 ns | met in the same run | run r04, d6fd7df |
-| hold at SS / FF | >= 0 | +16 ps at SS, ideal clocks; FF not run | run r04, d6fd7df |
-| synthesized cells | fit of about 110,000 | 85,212 | run r04, d6fd7df |
-| placed cells | about 85,000 | 91,491 (7.6% over), plus 2,651 taps | run r04, d6fd7df |
-| outline | 5:1 at 63% | core 458.3 x 92.1 um (4.98:1), 63.5% after repair | run r04, d6fd7df |
-| SLVT share | at most 35% | 7.3% of placed cells | run r04, d6fd7df |
-| frame period, full load | at most 14,500 cycles | 14,126 cycles | bench `workload`, sign-off bench check at 5dc5a42 |
-| refinement turnaround | at most 96 cycles | 74 cycles (the `TURNAROUND` register) | bench `workload`, sign-off bench check at 5dc5a42 |
-| idle / full standard-cell power | at most 15% | 9.1% (1.69 of 18.68 mW) | `make power` on the placed database of 5dc5a42, estimate |
-| partial / full standard-cell power | at most 25% | 12.2% (2.28 mW) | `make power` on the placed database of 5dc5a42, estimate |
-| flops behind clock gates | at least 85% | 98.85% (22,010 of 22,267) | `make gated-flops`, placed database of 5dc5a42 |
-| static IR drop | at most 3% per rail | not run | |
-| sign-off | SIGNOFF PASS | not run beyond lock, design, bench, mutants and the early checks | |
+| setup at SS, TT, FF | slack >= 0 | func +104.1 / +217.3 / +269.4 ps; shift +4.45 / +4.63 ns at SS / FF | sign-off `slack` |
+| hold at SS, TT, FF | slack >= 0 | func +10.2 / +13.3 / +5.5 ps; shift +10.2 ps at SS, +5.5 ps at FF | sign-off `slack` |
+| port registers from the mean arrival | 5% of the period (47.6 ps); plan 30 ps | 38.8 ps (sign-off, worst corner); 39.6 ps at SS and 29.6 ps at FF by the clock report | sign-off `clocks`; `make clock-report` |
+| clock insertion delay at SS / FF | about 300 ps (plan) | clk 396.7 / 245.5 ps mean, hclk 147.6 / 87.1 ps | `make clock-report` |
+| routed cells | about 85,000 | 104,678 placed (23% over), 83,993 from synthesis | sign-off `placement`, `size` |
+| outline | 5:1 at 63% start | die 462.5 x 96.1 um, core 458.1 x 91.8 um (4.99:1); utilization 68.1% after routing | sign-off `placement`; `make utilization` |
+| router DRC, deck DRC, LVS | none | 0 router markers; deck DRC clean (`drc` 3 of 3); LVS 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck) | sign-off `routing`, `drc`, `lvs` |
+| static IR drop | at most 3% | VDD 3.06% (19.3 mV), VSS 1.97% (12.4 mV): VDD over | sign-off `ir` |
+| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 15% of full | 25.07 / 5.39 / 4.65 mW: 21.5% and 18.6% | `make power` (RTL activity, extracted parasitics) |
+| SRAM power, estimate | | 4.04 / 0.36 / 0 mW (3.0 mW a macro at one access a cycle) | `make power` |
+| flops behind clock gates | at least 85% | 98.85% (22,010 of 22,267) | `make gated-flops` |
+| SLVT share | at most 35% | 26.0% (27,236 of 104,678 cells) | `make vt-share` |
+| frame period, full load | at most 14,500 cycles | 14,126 | bench `workload` |
+| refinement turnaround | at most 96 cycles | 74 | bench `workload` |
+| coverage | 90% of lines and branches | 99.55% lines, 98.77% branches | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 control | 86.7% and 95% | sign-off `mutants` |
+| equivalence | proved | routed and synthesized netlists equal to the RTL | sign-off `equiv`, `rtl`; `make equiv-final` |
+| gate-level bench | passes | 20 of 20 (synthesized and final netlist, random starts and all ones) | sign-off `gatesim` |
 
 ## Status
 
 Closed at this commit:
 
-- the specification, interface, integration notes and the review table
-  (`doc/`), with the faults of both plan reviews fixed in the specification;
-- the whole RTL at full size, the reference model and the testbench, whose ten
-  runs passed in the sign-off `bench` check at 5dc5a42, bit-exact against the
-  model; since 4b88ce5 `reset_both` starts from a random state and fails (see
-  below);
-- constraints for `func` and `shift`, the flow through placement with scan in
-  eight balanced chains, the floorplan check (shown failing on a pin moved to
-  the north edge), the early sign-off on the placed DEF (lock, placement, sdc,
-  constrained and exceptions pass) and the proof that the synthesized netlist
-  equals the RTL;
-- placed timing at SS with OCV (+31 ps) and the power estimate of the three
-  runs on the placed database.
+- issue 2's trial netlist: specification, model, RTL, bench (14 items, from a
+  random start too), constraints, the flow and its checks;
+- the flow from the placed database through clock trees, global and detailed
+  routing, the ECO stage and the final stage, which writes the DEF, the
+  netlist, the SPEF and the GDS (`make final`); detailed routing ends with no
+  router marker;
+- scan: eight chains within 5% (2,781 or 2,782 flops), lockup latches where a
+  chain passes between `clk` and `hclk`, a buffer tree on `scan_en`, no chain
+  ending on a synchronizer; the scan shift simulation of the routed netlist
+  flushes every chain (`make scan-shift`, with three fault cases);
+- the four-state reset simulation on the RTL and the synthesized netlist
+  (`make reset-fourstate`, with its fault case);
+- the power, gated-flop, SLVT, utilization and clock checks, each seen to
+  fail on a bad input (`make power-faults`, `make clock-report-fault`);
+- CI (`make ci`) through detailed routing, with the route check
+  (`make check-route`: constraints, macros, supplies, wiring, router DRC and
+  slack, and its fault case) and the proof of the routed netlist.
 
-Open, each listed in `signoff/pending` or below:
+Open, each in `signoff/pending`:
 
-- `reset_both` from a random start (seed 11): an assertion in the reweighting
-  accumulator fires at 0 ns, before any reset has acted, because the RTL's
-  assertions are disabled only by a reset that has not arrived yet; listed in
-  `signoff/pending`;
-- mutants: with the testbench of 5dc5a42, 24 of 30 (80%) and 13 of 20 control
-  mutants (65%) were caught, under the bars of 85% and 70%; the survivors need
-  better tests, and mutants join CI once every bench run passes;
-- coverage was 99.6% of lines and 98.6% of branches in a sign-off coverage run
-  of the testbench of 4b88ce5 with a plain start on `reset_both`; it is not in
-  CI yet;
-- the clock tree, routing, GDS, the full sign-off run, IR drop, hold at FF,
-  shift-mode timing after placement, the scan shift simulation and the
-  four-state reset simulation as project scripts, coverage and gate-level
-  simulation;
-- placed cells are 7.6% over the 85,000 estimate at `LANES = 8`, which is the
-  smallest array that meets the frame-period limit (run r01); the reweighting
-  accumulator (about 17,000 cells against 12,000) and the solver (15,300 against
-  15,000 with the sampler) are most of the excess;
-- with N = 256, H = 64 and K = 4 the frame takes 4,168 cycles against the
+- static IR drop on VDD is 3.06% against 3%: the M7 straps that now join
+  M6 to M8 every 21.6 um (r11's stacked vias broke the deck's M7 width and V6
+  spacing rules) raised it from 2.41%; denser M7 straps are the next step;
+- three pins are over the 0.32 ns slew limit at SS (worst 0.3325 ns);
+- idle standard-cell power is 18.6% of the full load against 15%: SLVT cells
+  from setup repair after the tree (26% of cells) leak most of it;
+- port registers lie up to 39.6 ps from the mean arrival at SS against the
+  plan's 30 ps (sign-off's 47.6 ps is met); see `runs/r12-port-registers.rst`;
+- 104,678 placed cells against the estimate of about 85,000 at `LANES = 8`,
+  the smallest array that meets the frame-period limit;
+- with N = 256, H = 64 and K = 4 the frame takes 4,169 cycles against the
   formula's 3,584, because each scoring pass of 256 detections waits for the
   next batch of eight solves;
-- an AHB master must wait two `hclk` cycles after releasing `hresetn`
-  (`doc/interface.rst`, Resets);
-- the specified solve can saturate at 32 bits at high speed and still report a
-  valid result (case C6 of `doc/design_review.rst`).
+- not in `signoff/pending` but known: the specified solve can saturate at 32
+  bits at high speed and still report a valid result (review case C6); an AHB
+  master must wait two `hclk` cycles after releasing `hresetn`; four of the 30
+  mutants and one of the 20 control mutants survive (of the survivors
+  analysed on a40cf3f's predecessor, two were argued equivalent after reset,
+  one moves only stall cycles that the interface leaves open, and two showed
+  no port difference); in
+  RTL simulation the reset synchronizer's test-mode release reaches its
+  stages at the next clock edge, in the netlist at once (C7).
 
-Power figures are estimates: activity comes from RTL simulation (all flops,
-clock gates, SRAMs and ports annotated, 25% of nets), the clock tree is not
-built, and SRAM power (47 mW from the macro's placeholder model) is left out of
-the standard-cell figures.
+Power figures are estimates: activity comes from RTL simulation carried
+through the netlist by the timer (7.0% of pins from the simulation, 93.0%
+derived), and the SRAM figures rest on the specification's 3.0 mW a macro.
+Sign-off's own power figure (114.95 mW) holds 95.35 mW for the sixteen
+macros from their placeholder Liberty.
+
+RTL freeze: the RTL of a40cf3f is ready to be frozen for layout work: the
+bench, gate simulation, equivalence, crossings and timing at every corner pass
+on it, and no open item above calls for an RTL change. Case C6 (saturation at
+high speed) would change the specified solve, and so the RTL and the model,
+if the customer asks for it.
 
 ## Repository
 
@@ -100,9 +115,10 @@ the standard-cell figures.
 | `models/` | the project's simulation model of the SRAM macro |
 | `tb/` | the reference model and the self-checking testbench |
 | `constraints/` | SDC of the `func` and `shift` modes |
-| `flow/` | floorplan, power grid, scan, placement and check scripts |
+| `flow/` | the layout's stages from floorplan to GDS, and the floorplan, route and clock checks |
 | `tools/` | the tool layer: make include, synthesis script, versions (see `tools/README.rst`) |
-| `power/` | activity capture and power scripts |
+| `power/` | activity capture, power, gated-flop, SLVT and utilization checks |
+| `tests/` | the four-state reset and scan shift checks and the fault cases of every project check |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and design review |
 | `runs/` | the runs table and the records of runs that decided something |
@@ -120,8 +136,10 @@ The test command, run by CI, is:
 
     make ci
 
-It runs the sign-off checks `lock`, `design` and `bench`, the flow at full
-size through placement with the floorplan check and its fault case, the early
-sign-off on the placed DEF, and the equivalence check of the synthesized
-netlist against the RTL. Other targets: `make synth`, `make place`,
-`make equiv`, `make picture`, `make power`.
+It runs the sign-off checks `lock`, `design`, `bench`, `mutants` and
+`coverage` beside the flow at full size through detailed routing, then the
+floorplan and route checks with their fault cases, the four-state reset and
+scan shift checks with theirs, the early sign-off on the placed DEF, and the
+proof that the routed netlist equals the RTL. `make signoff` runs the flow,
+the whole sign-off on its result and every project check. Other targets:
+`make final`, `make power`, `make clock-report`, `make picture`.
