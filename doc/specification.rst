@@ -382,6 +382,15 @@ replacement) plus macros over the core. With about 11,200 um2 of macros and
 about 13,000 um2 of cells the core is near 38,500 um2, which at 5:1 is about
 440 x 88 um, leaving a logic band of about 44 um under the macro row.
 
+The power grid has M1 and M2 rails on every row, M5 and M6 straps every
+5.4 um, M7 straps every 21.6 um that join M6 to M8, and an M8 and M9 mesh of
+1.6 um straps. The 22 pairs of M9 straps, 21.28 um apart, are the supply pins,
+so that each end macro has one within 8 um. Each SRAM draws its current
+through its M4 rails, so over the macros the M5 and M6 straps stand every
+2.7 um and the M7 straps every 5.4 um; with the M7 straps of the logic alone
+(run r13) the current ran along M6 for up to 11 um to reach M7, and the drop
+at the east macro was over the limit.
+
 Clock trees and scan
 --------------------
 

@@ -20,7 +20,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pit
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch [expr {4 * $strap_pitch}] -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.0 -pitch [expr {4 * $strap_pitch}] -offset 0.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch [expr {4 * $strap_pitch}] -offset 2.0
+# 22 pairs of M9 straps, so that both end macros have one within 8 um
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.0 -pitch $m9_pitch -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -30,8 +31,16 @@ add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAMs
+# each macro draws its current through its M4 rails: over the macros, M5 and M6 straps at half the core's pitch and
+# M7 straps at a quarter of it take that current to M8, which the sparse core M7 straps left to long M6 runs
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x64 -halo [list 2.0 $macro_halo_y 2.0 2.0]
+add_pdn_stripe -grid sram -layer M5 -width 0.216 -spacing 0.216 -pitch [expr {$strap_pitch / 2}] -offset 0.6
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch [expr {$strap_pitch / 2}] -offset 0.6
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 1.0 -pitch $strap_pitch -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M7 M8} -cut_pitch {0.078 0.078}
 
 pdngen
 

@@ -17,6 +17,7 @@ set tap_distance 25
 
 # power grid
 set rail_pitch 0.54
+set m9_pitch 21.28
 
 # scan
 set scan_cell SDFHx1_ASAP7_75t_L
