@@ -30,7 +30,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route eco final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv equiv-final
+.PHONY: synth floorplan scan pdn place cts grt route eco vt final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv equiv-final
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC) tools/synth.tcl,$(synth_command))
@@ -61,8 +61,11 @@ route: grt
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route.def $(SDC) flow/eco.tcl flow/scan_chains.tcl flow/clock_tree.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/eco.tcl))
 
-final: eco
-	$(call stage,final,$(BUILD_DIR)/eco.def $(SDC) flow/final.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/final.tcl))
+vt: eco
+	$(call stage,vt,$(BUILD_DIR)/eco.def $(SDC) flow/vt_swap.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/vt_swap.tcl))
+
+final: vt
+	$(call stage,final,$(BUILD_DIR)/vt.def $(SDC) flow/final.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/final.tcl))
 
 check-floorplan: place
 	CHECK_DEF=$(BUILD_DIR)/place.def $(call pnr_command,flow/check_floorplan.tcl) > $(BUILD_DIR)/check_floorplan.log 2>&1 || { cat $(BUILD_DIR)/check_floorplan.log; exit 1; }

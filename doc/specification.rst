@@ -391,6 +391,13 @@ through its M4 rails, so over the macros the M5 and M6 straps stand every
 (run r13) the current ran along M6 for up to 11 um to reach M7, and the drop
 at the east macro was over the limit.
 
+Threshold voltages are mixed. Synthesis and repair take LVT, RVT and SLVT
+cells as timing needs; after routing, each SLVT cell outside the clock
+network takes its LVT twin, which has the same footprint and pins, wherever
+the extracted setup slack at SS stays at 25 ps or more, and a driver whose
+slew comes within 90% of the libraries' limit takes a faster twin. The test
+nets count in that search, because their slews matter whatever the mode.
+
 Clock trees and scan
 --------------------
 

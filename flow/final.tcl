@@ -4,7 +4,7 @@ source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 set_thread_count $threads
-read_db $build/eco.odb
+read_db $build/vt.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -5,3 +5,11 @@ set recover_setup_margin 25
 
 # routed repair
 set eco_setup_margin 5
+
+# threshold voltages after routing
+# setup slack, in ps, above which SLVT cells try their LVT twin, batch by batch, and the slack that they keep
+set vt_swap_thresholds {300 200 140 100 70 50 35}
+set vt_slack_floor 25
+# the libraries' max_transition, in ps, and the share of it from which a driver takes its faster twin
+set slew_limit 320
+set vt_slew_share 0.9

@@ -1,0 +1,178 @@
+# threshold voltages by slack on the routed database
+# Setup repair after the tree leaves SLVT cells on paths that have slack by the time the design is routed,
+# and they leak most of the idle power. Each such cell becomes its LVT twin where the extracted setup slack at
+# the slow corner allows it; the twins share footprint and pins, so no wire changes. Drivers whose slew comes
+# near its limit go the other way, to a faster twin; the test nets count too, since sign-off reads their slews
+# with the modes' constants left aside.
+set flow [file dirname [info script]]
+source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
+source $flow/corners.tcl
+source $flow/route_settings.tcl
+set_thread_count $threads
+read_db $build/eco.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+signoff_estimate 0
+extract_for_timing
+
+set block [ord::get_db_block]
+set slower {_SL _L}
+set faster {_R _L _L _SL}
+
+proc twin {master suffixes} {
+  foreach {from to} $suffixes {
+    if {[regsub "${from}\$" $master $to name]} {
+      set cell [get_lib_cells -quiet */$name]
+      if {[llength $cell] && ![get_property [lindex $cell 0] dont_use]} { return $name }
+      return ""
+    }
+  }
+  return ""
+}
+
+# cells of the clock network, clock gates, ties and fill keep their voltage
+proc swappable {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match *_ASAP7_75t_* $master]} { return 0 }
+  if {[regexp {^(ICG|TIE|TAP|FILL|DECAP)} $master]} { return 0 }
+  if {[$inst isDoNotTouch]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+  }
+  return 1
+}
+
+proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
+proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
+
+proc output_slack {inst} {
+  set worst 1e30
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc swap {inst master} {
+  set name [$inst getName]
+  set old [[$inst getMaster] getName]
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
+  return $old
+}
+
+# the late paths below the floor give back the cells of this batch that lie on them
+proc give_back {batch floor} {
+  set returned 0
+  for {set round 0} {$round < 20 && [worst_setup] < $floor} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1]
+    set found 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set cell [get_cells -quiet -of_objects $pin]
+        if {![llength $cell]} { continue }
+        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || ![dict exists $batch $inst]} { continue }
+        swap $inst [dict get $batch $inst]
+        dict unset batch $inst
+        incr returned
+        incr found
+      }
+    }
+    if {!$found} { break }
+  }
+  return $returned
+}
+
+set start_setup [worst_setup]
+set start_hold [worst_hold]
+puts "vt: start, setup [format %.1f $start_setup] ps, hold [format %.1f $start_hold] ps"
+
+set swapped 0
+foreach threshold $vt_swap_thresholds {
+  # slacks are read before any cell of the batch changes
+  set chosen {}
+  foreach inst [$block getInsts] {
+    set target [twin [[$inst getMaster] getName] $slower]
+    if {$target eq "" || ![swappable $inst]} { continue }
+    if {[output_slack $inst] < $threshold} { continue }
+    lappend chosen $inst $target
+  }
+  set batch [dict create]
+  foreach {inst target} $chosen { dict set batch $inst [swap $inst $target] }
+  set returned [give_back $batch $vt_slack_floor]
+  set kept [expr {[dict size $batch] - $returned}]
+  incr swapped $kept
+  puts "vt: above [format %.0f $threshold] ps, [dict size $batch] cells to LVT, $returned given back, setup [format %.1f [worst_setup]] ps"
+}
+if {[worst_setup] < $vt_slack_floor && [worst_setup] < $start_setup} {
+  puts "Error: vt: setup slack [format %.1f [worst_setup]] ps is under the floor of $vt_slack_floor ps"
+  exit 1
+}
+
+# slews near the limit, with the test nets timed as well
+# the limit is tightened to a share of the libraries' for this search, and the report lists the pins over it
+unset_case_analysis [get_ports {test_mode scan_en}]
+set_max_transition [expr {$vt_slew_share * $slew_limit}] [current_design]
+proc near_slew_limit {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} { lappend pins $pin }
+  }
+  return $pins
+}
+set strengthened 0
+set left {}
+for {set round 0} {$round < 3} {incr round} {
+  set pins [near_slew_limit]
+  if {![llength $pins]} { break }
+  set drivers {}
+  foreach name $pins {
+    set net [get_nets -quiet -of_objects [get_pins $name]]
+    if {![llength $net]} { continue }
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  set left {}
+  foreach name [lsort -unique $drivers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { continue }
+    set target [twin [[$inst getMaster] getName] $faster]
+    if {$target eq "" || ![swappable $inst]} {
+      lappend left $name
+      continue
+    }
+    swap $inst $target
+    incr strengthened
+  }
+  puts "vt: slew round $round, [llength $pins] pins over [format %.0f [expr {$vt_slew_share * $slew_limit}]] ps, $strengthened drivers faster so far"
+}
+set left [near_slew_limit]
+puts "vt: [llength $left] pins left over [format %.0f [expr {$vt_slew_share * $slew_limit}]] ps: $left"
+
+# the modes' constants again, for the reports
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+set end_setup [worst_setup]
+set end_hold [worst_hold]
+set counts [dict create SL 0 L 0 R 0]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} [[$inst getMaster] getName] -> vt]} { dict incr counts $vt }
+}
+puts "vt: $swapped cells to LVT, $strengthened drivers faster; setup [format %.1f $end_setup] ps, hold [format %.1f $end_hold] ps; cells SLVT [dict get $counts SL], LVT [dict get $counts L], RVT [dict get $counts R]"
+if {$end_hold < 0 && $end_hold < $start_hold} {
+  puts "Error: vt: hold slack [format %.1f $end_hold] ps after the swap"
+  exit 1
+}
+
+write_db $build/vt.odb
+write_def $build/vt.def
