@@ -36,14 +36,17 @@ set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_pins [port_register_pins $block $port_inputs $port_outputs]
 set index 0
-for {set round 0} {$round < 2} {incr round} {
+for {set round 0} {$round < $port_register_rounds} {incr round} {
   signoff_estimate 0
   extract_for_timing
   set mean [mean_clock_arrival clk slow]
   set late {}
   set early [dict create]
+  set worst_offset 0
+  set worst_name ""
   dict for {name pin} $port_pins {
     set offset [expr {[middle_arrival $name/CLK slow] - $mean}]
+    if {abs($offset) > abs($worst_offset)} { set worst_offset $offset; set worst_name $name }
     if {$offset > $port_register_window} {
       lappend late $pin
     } elseif {$offset < -$port_register_window} {
@@ -51,6 +54,7 @@ for {set round 0} {$round < 2} {incr round} {
     }
   }
   signoff_estimate 1
+  puts "eco: round $round, worst port register [format %+.1f $worst_offset] ps ($worst_name)"
   if {![llength $late] && ![dict size $early]} { break }
   global_route -start_incremental
   set touched {}
