@@ -1866,10 +1866,13 @@ module monoceros_tb;
       note($sformatf("fabric reset %0d: %0d beats in, %0d results, %0d points", trial, beats_in, results_out, points_out));
       pulse_fabric_reset(RESET_MINIMUM);
 
-      // a transfer before the reset has ended is not seen
-      if (trial == 0) begin
-        bus_transfer(1'b1, ADDRESS_SEED, 32'h7777_0000, 3'd2, 1'b0, seen, status);
+      // A transfer before the reset has ended is not seen. Trial 0 places its address phase
+      // on the first rising edge after the pin rises and trial 1 on the second.
+      if (trial < 2) begin
+        if (trial == 1) @(posedge hclk);
+        bus_transfer(1'b1, ADDRESS_SEED, 32'h7777_0000 + trial, 3'd2, 1'b0, seen, status);
         if (status != AHB_OKAY) fail($sformatf("write during the end of hresetn ended with %s", status.name()));
+        if (trial == 1) reg_expect(ADDRESS_SEED, 32'h0, "write on the second edge after hresetn");
       end
 
       // first cycle after the reset has ended
