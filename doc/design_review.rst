@@ -168,3 +168,29 @@ specification and the run that covers it. Run names are the testbench's
        back west along its upper half, and the chains are stitched again after
        the tree, leaf by leaf.
      - run r08; ``make scan-shift`` on the routed netlist
+   * - C10
+     - The SRAMs draw their current through their M4 rails, and with M7
+       straps only every 21.6 um it ran along M6 for up to 11 um; the east
+       macro had no M9 strap within 17 um. Static drop on VDD was 3.06%.
+     - medium
+     - Over the macros the grid has M5 and M6 straps every 2.7 um and M7
+       straps every 5.4 um, and the 22 pairs of M9 straps stand 21.28 um
+       apart.
+     - sign-off ``ir`` (runs r14 and r15)
+   * - C11
+     - The layout tool takes a net under case analysis for a constant, so
+       repair never saw the slews of the ``test_mode`` net, which sign-off
+       reads with the modes' constants aside (0.3325 ns against 0.32).
+     - low
+     - After routing, the test nets are timed with their case analysis
+       removed, and each driver over 90% of the slew limit takes a faster
+       twin of the same footprint.
+     - sign-off ``electrical`` (runs r14 and r15)
+   * - C12
+     - Setup repair after the tree aims at a pessimistic estimate of
+       sign-off and left 27,236 SLVT cells on paths with slack; idle power
+       was 18.6% of the full load.
+     - medium
+     - After routing, SLVT cells outside the clock network take their LVT
+       twins wherever the extracted setup slack at SS stays at 25 ps or more.
+     - ``make power`` (runs r14 and r15)
