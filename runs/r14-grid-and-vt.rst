@@ -148,3 +148,10 @@ the mean at SS, TT and FF; 105,012 placed cells (83,993 from synthesis),
 17,290 um2 of standard cells, utilization 68.0%; 764,615 um of signal wire;
 clock latency 401.4 ps at SS and 28.4 ps of clock slew; mutants 26 of 30
 and 19 of 20 with the bench of that commit.
+
+A second whole sign-off ran on the same layout from a clean clone of
+75a989a, whose bench has the fabric-reset check of 117a9ec, in 46 minutes on
+8 jobs. It also ended in SIGNOFF PASS (28 passed), with the same layout
+figures and 27 of 30 and 19 of 20 mutants caught; the survivors are those of
+solver.sv:55, sampler.sv:222, frame_memory.sv:62 and sequencer.sv:548.
+``signoff.csv`` holds the figures of this run.
