@@ -26,7 +26,9 @@ bench change, with 26 of 30 mutants caught (see `runs/r14-grid-and-vt.rst`). Run
 pending list's wording and the
 documents. Sign-off's figures are the worst over the `func` and `shift`
 modes; the project's own figures come from `make check-route`,
-`make clock-report` and `make power` on the same database.
+`make clock-report` and `make power` on the same database. CI's build from a clean
+clone of 8a8adc0 (20 minutes, `make ci` with an empty HOME) gave a routed
+netlist with the same checksum as r15's.
 
 | target | specification | measured (run r15) | source |
 |---|---|---|---|
