@@ -102,9 +102,27 @@ gcell edges over their adjusted capacity at global routing.
      - 298 edges, all with free tracks
      - 0 router markers, deck clean
      - 17,349 standard cells
+   * - r14
+     - c8ee94b
+     - GDS; sign-off ``slack``, ``electrical`` and ``ir``
+     - +30.0 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 353 edges, none short of tracks
+     - 0 router markers
+     -
+   * - r15
+     - 47b5af6
+     - GDS, full sign-off: SIGNOFF PASS
+     - +29.9 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     - 353 edges, none short of tracks
+     - 0 router markers, deck clean
+     - 17,290 standard cells
 
 Records of the runs that decided something are beside this table.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/monoceros.toml --record``) from run r13, and its ``record`` check
-compares later runs with it.
+signoff/monoceros.toml --record``) from its run on r15, and its ``record``
+check compares later runs with it.
