@@ -81,3 +81,14 @@ max = 14500
 [[goal]]
 figure = "bench_turnaround_cycles"
 max = 96
+
+# outline, fixed at RTL freeze: 5:1 with the long axis east-west, sized at 63% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 44600
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 4.95
+max = 5.05
