@@ -71,7 +71,8 @@ check-floorplan: place
 	CHECK_DEF=$(BUILD_DIR)/place.def $(call pnr_command,flow/check_floorplan.tcl) > $(BUILD_DIR)/check_floorplan.log 2>&1 || { cat $(BUILD_DIR)/check_floorplan.log; exit 1; }
 	@grep -v '^read\|^\[INFO\|^generated-by' $(BUILD_DIR)/check_floorplan.log
 
-# the check must fail on a placed design whose interrupt pin has been moved to the north edge
+# the check must fail on a placed design whose interrupt pin has been moved to the north edge, and on one
+# whose die is wider than the frozen outline
 check-floorplan-fault: place
 	CHECK_DEF=$(BUILD_DIR)/place.def FAULT_DEF=$(BUILD_DIR)/fault_pin_north.def $(call pnr_command,tests/cases/pin_north.tcl) > $(BUILD_DIR)/fault_pin_north.log 2>&1
 	@if CHECK_DEF=$(BUILD_DIR)/fault_pin_north.def $(call pnr_command,flow/check_floorplan.tcl) > $(BUILD_DIR)/check_fault.log 2>&1; then \
@@ -79,6 +80,12 @@ check-floorplan-fault: place
 	fi
 	@grep '^FAIL pin irq is not on the west or east edge' $(BUILD_DIR)/check_fault.log
 	@echo "floorplan check failed on the moved pin, as it must"
+	CHECK_DEF=$(BUILD_DIR)/place.def FAULT_DEF=$(BUILD_DIR)/fault_die_wider.def $(call pnr_command,tests/cases/die_wider.tcl) > $(BUILD_DIR)/fault_die_wider.log 2>&1
+	@if CHECK_DEF=$(BUILD_DIR)/fault_die_wider.def $(call pnr_command,flow/check_floorplan.tcl) > $(BUILD_DIR)/check_fault_die.log 2>&1; then \
+	  echo "floorplan check passed a die wider than the frozen outline"; exit 1; \
+	fi
+	@grep '^FAIL die is ' $(BUILD_DIR)/check_fault_die.log
+	@echo "floorplan check failed on the wider die, as it must"
 
 # the routed database against the sign-off rules that CI holds it to
 ROUTE_WARNINGS := STA-0366|STA-0349|STA-0471|not found

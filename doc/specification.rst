@@ -377,10 +377,17 @@ interrupt leave on the east edge. Pins lie on M4 and M6. Signals route on M1
 to M7, and M8 and M9 carry the power mesh, whose M9 straps are the supply
 pins.
 
-The die is sized at 63% utilization of standard cells (after scan
-replacement) plus macros over the core. With about 11,200 um2 of macros and
-about 13,000 um2 of cells the core is near 38,500 um2, which at 5:1 is about
-440 x 88 um, leaving a logic band of about 44 um under the macro row.
+The outline was fixed at RTL freeze from the areas of that netlist. Its
+standard cells take 15,258.8 um2 after scan replacement and the macros
+11,235.8 um2, so 63% starting utilization asks for a core of 42,055 um2.
+With a core margin of 2.16 um on every side, rows of 0.27 um and sites of
+0.054 um, a 5:1 die around that core is 333 or 334 rows high. The die area
+limit of 44,600 um2 rules out 334 rows, at which a 5:1 die is 472.5 x 94.5 um.
+The die is therefore 471.15 x 94.23 um (5.00:1, 44,396 um2) and the core
+466.83 x 89.91 um (41,973 um2), which the frozen netlist fills to 63.1%. The
+floorplan takes these four figures as settings and does not recompute them
+from a later netlist, and the floorplan check holds the placed design to
+them. The logic band under the macro row is about 47 um high.
 
 The power grid has M1 and M2 rails on every row, M5 and M6 straps every
 5.4 um, M7 straps every 21.6 um that join M6 to M8, and an M8 and M9 mesh of

@@ -18,8 +18,25 @@ proc fail {text} {
 }
 proc um {value} { expr {double($value) / $::dbu} }
 
-# utilization
+# outline: die and core equal the frozen settings, to the database unit
+set die [$block getDieArea]
 set core [$block getCoreArea]
+set frozen [list die [list 0 0 $die_width $die_height] \
+  core [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]]
+foreach {name box} [list die $die core $core] {
+  set found [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  foreach value $found wanted [dict get $frozen $name] {
+    if {round($value * $dbu) != round($wanted * $dbu)} {
+      fail "$name is [join $found { }] um, frozen at [join [dict get $frozen $name] { }] um"
+      break
+    }
+  }
+}
+puts [format "outline: die %.3f x %.3f um (aspect %.3f, %.1f um2), core %.3f x %.3f um" \
+  [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}] [expr {[um [$die dx]] * [um [$die dy]]}] \
+  [um [$core dx]] [um [$core dy]]]
+
+# utilization
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set used 0.0
 set macros {}
@@ -97,7 +114,6 @@ foreach cluster [list $frame $history] {
 puts "channels $channels, soft blockages [llength $soft]"
 
 # pins
-set die [$block getDieArea]
 set supply_pins 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {

@@ -32,23 +32,28 @@ foreach inst $scan_flops {
   set cell_area [expr {$cell_area + $scan_area - [master_area [$inst getMaster] $dbu]}]
 }
 
-# core and die
+# core and die: the frozen outline, which the netlist does not move; the log gives the utilization it starts at
 foreach lib [$db getLibs] {
   if {[set found [$lib findSite $site]] ne "NULL"} { set site_master $found }
 }
 set row_height [expr {double([$site_master getHeight]) / $dbu}]
 set site_width [expr {double([$site_master getWidth]) / $dbu}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
 set core_lx $core_margin
 set core_ly $core_margin
-set core_ux [expr {$core_lx + $core_width}]
-set core_uy [expr {$core_ly + $core_height}]
-set die_ux [expr {$core_ux + $core_margin}]
-set die_uy [expr {$core_uy + $core_margin}]
-puts [format "floorplan: cells %.1f um2 after scan (%d scan flops), macros %.1f um2, core %.2f x %.2f um" \
-  $cell_area [llength $scan_flops] $macro_area $core_width $core_height]
+set core_ux [expr {$die_width - $core_margin}]
+set core_uy [expr {$die_height - $core_margin}]
+set core_width [expr {$core_ux - $core_lx}]
+set core_height [expr {$core_uy - $core_ly}]
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error "floorplan: core $core_width x $core_height um is not a whole number of rows and sites"
+}
+set die_ux $die_width
+set die_uy $die_height
+puts [format "floorplan: cells %.1f um2 after scan (%d scan flops), macros %.1f um2, die %.2f x %.2f um, core %.2f x %.2f um, starting utilization %.4f" \
+  $cell_area [llength $scan_flops] $macro_area $die_width $die_height $core_width $core_height \
+  [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site -die_area [list 0 0 $die_ux $die_uy] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]

@@ -4,8 +4,11 @@ set threads 8
 
 # floorplan
 set site asap7sc7p5t
+# the outline is frozen with the RTL: the specification's Floorplan section derives it from the cell area after
+# scan replacement and the macro area at freeze (26,494.6 um2) at 63% starting utilization, with a 5:1 die
 set utilization 0.63
-set aspect_ratio 5.0
+set die_width 471.15
+set die_height 94.23
 set core_margin 2.16
 set channel_width 10.0
 set macro_halo_y 1.08
