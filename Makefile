@@ -145,6 +145,39 @@ ci-layout: ci-flow early equiv-final
 picture: final
 	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=doc/images/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+# hand-off views of the routed block, each corner and each mode in a session of its own
+# the committed copies in views/ are refreshed from build/monoceros/views by hand, never by this target, so
+# that the rebuilt check compares two builds
+VIEWS_DIR := $(BUILD_DIR)/views
+VIEW_INPUTS := $(BUILD_DIR)/final.def flow/settings.tcl tools/layout.tcl
+
+.PHONY: views check-views check-views-fault
+views: final
+	@mkdir -p $(VIEWS_DIR)
+	$(call stage,views/abstract,$(VIEW_INPUTS) $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v flow/views.tcl,$(call pnr_command,flow/views.tcl))
+	@sed '/^set_driving_cell/d' constraints/func.sdc > $(VIEWS_DIR)/func_model.sdc
+	$(call stage,views/timing_ss,$(VIEW_INPUTS) $(BUILD_DIR)/final.spef $(VIEWS_DIR)/func_model.sdc flow/views_timing.tcl,VIEW_CORNER=SS $(call pnr_command,flow/views_timing.tcl))
+	$(call stage,views/timing_ff,$(VIEW_INPUTS) $(BUILD_DIR)/final.spef $(VIEWS_DIR)/func_model.sdc flow/views_timing.tcl,VIEW_CORNER=FF $(call pnr_command,flow/views_timing.tcl))
+	$(call stage,views/sdc_func,$(VIEW_INPUTS) $(BUILD_DIR)/final.spef constraints/func.sdc flow/views_sdc.tcl,VIEW_MODE=func $(call pnr_command,flow/views_sdc.tcl))
+	$(call stage,views/sdc_shift,$(VIEW_INPUTS) $(BUILD_DIR)/final.spef constraints/shift.sdc flow/views_sdc.tcl,VIEW_MODE=shift $(call pnr_command,flow/views_sdc.tcl))
+
+VIEWS_CHECK = python3 tests/check_views.py --def $(BUILD_DIR)/final.def --config $(SIGNOFF_CONFIG)
+
+check-views: views
+	$(VIEWS_CHECK) --lef $(VIEWS_DIR)/monoceros.lef --slow $(VIEWS_DIR)/monoceros_ss.lib --fast $(VIEWS_DIR)/monoceros_ff.lib
+
+# the check must fail on an abstract whose interrupt pin has moved to the north edge, on a slow model whose
+# setup on one detection bit leaves less than the input budget, and on a fast model without the interrupt
+VIEWS_FAULT_DIR := $(BUILD_DIR)/views_fault
+check-views-fault: views
+	@mkdir -p $(VIEWS_FAULT_DIR)
+	python3 tests/cases/views_broken.py pin_north $(VIEWS_DIR)/monoceros.lef $(VIEWS_FAULT_DIR)/pin_north.lef irq
+	@$(call expect_failure,$(VIEWS_CHECK) --lef $(VIEWS_FAULT_DIR)/pin_north.lef --slow $(VIEWS_DIR)/monoceros_ss.lib --fast $(VIEWS_DIR)/monoceros_ff.lib,$(VIEWS_FAULT_DIR)/pin_north.log,check-views-fault pin_north,^FAIL lef pin irq: edge north)
+	python3 tests/cases/views_broken.py setup_late $(VIEWS_DIR)/monoceros_ss.lib $(VIEWS_FAULT_DIR)/setup_late.lib 's_axis_tdata[0]'
+	@$(call expect_failure,$(VIEWS_CHECK) --lef $(VIEWS_DIR)/monoceros.lef --slow $(VIEWS_FAULT_DIR)/setup_late.lib --fast $(VIEWS_DIR)/monoceros_ff.lib,$(VIEWS_FAULT_DIR)/setup_late.log,check-views-fault setup_late,^FAIL budget detections input: .* on s_axis_tdata\[0\])
+	python3 tests/cases/views_broken.py port_dropped $(VIEWS_DIR)/monoceros_ff.lib $(VIEWS_FAULT_DIR)/port_dropped.lib irq
+	@$(call expect_failure,$(VIEWS_CHECK) --lef $(VIEWS_DIR)/monoceros.lef --slow $(VIEWS_DIR)/monoceros_ss.lib --fast $(VIEWS_FAULT_DIR)/port_dropped.lib,$(VIEWS_FAULT_DIR)/port_dropped.log,check-views-fault port_dropped,^FAIL liberty FF port irq: missing)
+
 include power/power.mk
 
 # project checks by simulation: four-state reset and scan shift
@@ -155,6 +188,19 @@ $(BUILD_DIR)/final.v: final
 
 # clock tree at both corners, on the routed database by default
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef: final
+
+# five worst setup paths at SS and hold paths at FF in the functional mode, for the run records
+.PHONY: paths-report
+paths-report: $(LAYOUT_DB)
+	@status=0; for run in SS:max FF:min; do \
+	  corner=$${run%:*}; check=$${run#*:}; \
+	  PATHS_CORNER=$$corner PATHS_CHECK=$$check $(call pnr_command,flow/paths_report.tcl) > $(BUILD_DIR)/paths_$${corner}_$$check.rpt 2>&1 & \
+	done; wait; \
+	for run in SS:max FF:min; do \
+	  corner=$${run%:*}; check=$${run#*:}; \
+	  echo "$$check at $$corner:"; python3 flow/paths_summary.py $(BUILD_DIR)/paths_$${corner}_$$check.rpt > $(BUILD_DIR)/paths_$${corner}_$$check.txt || status=1; \
+	  sort -n $(BUILD_DIR)/paths_$${corner}_$$check.txt | head -n 5; \
+	done; exit $$status
 
 .PHONY: clock-report clock-report-fault
 clock-report: $(LAYOUT_DB)
@@ -177,3 +223,26 @@ clock-report-fault: $(LAYOUT_DB)
 	@clock=$$(sed -n 's/^port_register_late: .* clocked from \([a-z]*\) through.*/\1/p' $(FAULT_DIR)/port_register_late.log); \
 	grep "^FAIL $$clock: a port register is" $(FAULT_DIR)/clock_report.log
 	@echo "clock report failed on the late port register, as it must"
+
+# cells of each stage by cause and the hold buffers by endpoint, from the stage DEFs of a run that has been
+# built; it runs no stage, and fails on a missing DEF
+CELL_REPORT_DIR ?= $(BUILD_DIR)/cell_report
+
+.PHONY: cell-report cell-report-fault
+cell-report:
+	@mkdir -p $(CELL_REPORT_DIR)
+	@status=0; python3 flow/cell_report.py $(BUILD_DIR) > $(CELL_REPORT_DIR)/cell_report.log 2>&1 || status=1; \
+	cat $(CELL_REPORT_DIR)/cell_report.log; exit $$status
+
+# the report must fail when the route stage's DEF is the ECO stage's, and when the tree stage's DEF is missing
+cell-report-fault:
+	python3 tests/cases/stage_swapped.py $(BUILD_DIR) $(CELL_REPORT_DIR)/fault
+	@if python3 flow/cell_report.py $(CELL_REPORT_DIR)/fault/swapped > $(CELL_REPORT_DIR)/fault/swapped.log 2>&1; then \
+	  echo "cell report passed a route DEF taken from the ECO stage"; exit 1; \
+	fi
+	@grep '^FAIL route: ' $(CELL_REPORT_DIR)/fault/swapped.log
+	@if python3 flow/cell_report.py $(CELL_REPORT_DIR)/fault/missing > $(CELL_REPORT_DIR)/fault/missing.log 2>&1; then \
+	  echo "cell report passed a run without the tree stage's DEF"; exit 1; \
+	fi
+	@grep '^FAIL missing .*/cts.def' $(CELL_REPORT_DIR)/fault/missing.log
+	@echo "cell report failed on the swapped and the missing DEF, as it must"
