@@ -141,9 +141,10 @@ ci:
 
 ci-layout: ci-flow early equiv-final
 
-# layout picture for the README, drawn by OpenROAD's viewer from the routed DEF
+# layout picture for the README from the routed DEF: macros, cell density, the clock trunks over the faint
+# clock leaves, and the M7 to M9 straps drawn faintly
 picture: final
-	PICTURE_DEF=$(BUILD_DIR)/final.def PICTURE_PNG=doc/images/routed.png QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	python3 flow/picture.py $(BUILD_DIR)/final.def doc/images/routed.png
 
 # hand-off views of the routed block, each corner and each mode in a session of its own
 # the committed copies in views/ are refreshed from build/monoceros/views by hand, never by this target, so
