@@ -125,13 +125,19 @@ specification and the run that covers it. Run names are the testbench's
    * - C6
      - Three detections at (azimuth, elevation) = (-1.08, -0.14), (-1.0,
        -0.06) and (0.39, -0.26) rad with v = (-4520, -3710, 347) give
-       (-1976, -2607, 8727): intermediate values of the solve saturate at 32
-       bits at high speed, so a valid flag can come with a wrong velocity.
+       (-1976, -2607, 8727) marked valid. The Doppler sums set the shared
+       shift, b1 and b2 came out near full scale, and y2 = b2 - L21 y1
+       (2,705,555,774) was clamped to 32 bits.
      - medium
-     - None yet; the specification's solve is followed bit-exactly by the RTL
-       and the model. Open: a wider intermediate or a range check that clears
-       the valid flag.
-     - ``limits`` (this frame, checked against the model)
+     - The shift comes from the matrix sums alone and b is scaled 2^8 below
+       the matrix, which is the room a solution in the 16-bit range needs.
+       L carries 24 fraction bits and u 8. A value of the solve outside 32
+       bits, b outside 2^30 or a result outside 16 bits clears the valid
+       flag, and a valid result lies within 1 + kappa (max abs(v*) + 8192)
+       2^-23 LSB of the exact solution.
+     - ``limits`` (this frame, one frame for each failing check in each
+       solver core, three-detection and refinement frames up to 255 m/s,
+       every solve of the run against its exact solution)
    * - C7
      - The crossing check of sign-off found ``rst_n`` and ``hresetn``
        reaching about 2,800 registers and clock-gate enables past their

@@ -132,8 +132,9 @@ Arithmetic conventions
 t = floor(v / 2^s) and rem = v - t 2^s; t is increased by one when
 rem > 2^(s-1), or when rem = 2^(s-1) and t is odd. ``sat32`` and ``sat16``
 clamp to the signed range of that width. ``asr`` is an arithmetic shift right
-(floor). Every sum in the solver is saturated to 32 bits after each addition or
-subtraction, in the order written.
+(floor). Solver expressions are evaluated from left to right, and each rounded
+product and each addition or subtraction gives a value that is checked against
+the signed 32-bit range (see Solver).
 
 Ingest
 ------
@@ -184,49 +185,87 @@ over checked cosines and Doppler, in 48-bit accumulators. A hypothesis uses its
 three samples with w = 1. A refinement pass uses every detection with the
 weight of its residual against the current estimate.
 
-Normalization finds s, the smallest count of redundant sign bits over the nine
-48-bit sums (bits below bit 47 equal to bit 47, counted from bit 46 down; 47
-for 0 and -1). Each sum is then replaced by bits 47:16 of (sum << s), a signed
-32-bit value, in the order a11, a12, a13, a22, a23, a33, b1, b2, b3.
+Normalization finds s, the smallest count of redundant sign bits over the six
+matrix sums M11 to M33 (bits below bit 47 equal to bit 47, counted from bit 46
+down; 47 for 0 and -1). The matrix sums and the right-hand sums are both scaled
+by 2^s, and the right-hand side keeps eight bits fewer:
+
+.. code-block:: text
+
+   aij = bits 47:16 of (Mij << s)         signed 32 bits
+   bi  = sat32(rhe(Bi * 2^s, 24))         exact product, can exceed 48 bits
+
+The system is passed to the solver in the order a11, a12, a13, a22, a23, a33,
+b1, b2, b3. Because s depends on the matrix sums alone, the normalized matrix
+and the pivot test depend on the cosines and weights and not on the Doppler
+values. The eight bits are the headroom that a solution in the 16-bit range
+needs. For such a solution abs(bi) < 3 * 2^28, and every value of the forward
+substitution stays below 2^31.
 
 Solver
 ------
 
-The solver factors the normalized system as L D L^T and solves
-M u = b, so that v = -u scaled to velocity units. Reciprocals carry the
-divisions. For a positive D, p is the shift that brings D << p into
-[2^30, 2^31), and q = rhe-division of 2^60 by (D << p), that is the quotient
-rounded half to even, which lies in [2^29, 2^30].
+The solver factors the normalized system as L D L^T, with L held with 24
+fraction bits, and solves a u = 2^26 b, so that u = -256 v carries the velocity
+with 8 fraction bits. Reciprocals carry the divisions. For a positive D, p is
+the shift that brings D << p into [2^30, 2^31), and q = rhe-division of 2^60 by
+(D << p), that is the quotient rounded half to even, which lies in
+[2^29, 2^30].
 
 .. code-block:: text
 
-   mulq(x, q, p, f) = sat32(rhe(x * q, 60 - p - f))
-   mul(a, b)        = sat32(rhe(a * b, 16))
+   mulq(x, q, p, f) = rhe(x * q, 60 - p - f)
+   mul(l, x)        = rhe(l * x, 24)
 
+                                              fail unless -2^30 <= bi < 2^30
    thr = asr(max(a11, a22, a33), PIVOT_SHIFT)
    D1  = a11                                  fail unless D1 > thr
-   L21 = mulq(a12, q1, p1, 16)
-   L31 = mulq(a13, q1, p1, 16)
+   L21 = mulq(a12, q1, p1, 24)
+   L31 = mulq(a13, q1, p1, 24)
    D2  = a22 - mul(L21, a12)                  fail unless D2 > thr
    t23 = a23 - mul(L21, a13)
-   L32 = mulq(t23, q2, p2, 16)
+   L32 = mulq(t23, q2, p2, 24)
    D3  = a33 - mul(L31, a13) - mul(L32, t23)  fail unless D3 > thr
    y1  = b1
    y2  = b2 - mul(L21, y1)
    y3  = b3 - mul(L31, y1) - mul(L32, y2)
-   z1  = mulq(y1, q1, p1, 10)
-   z2  = mulq(y2, q2, p2, 10)
-   z3  = mulq(y3, q3, p3, 10)
+   z1  = mulq(y1, q1, p1, 26)
+   z2  = mulq(y2, q2, p2, 26)
+   z3  = mulq(y3, q3, p3, 26)
    u3  = z3
    u2  = z2 - mul(L32, u3)
    u1  = z1 - mul(L21, u2) - mul(L31, u3)
-   v   = (sat16(-u1), sat16(-u2), sat16(-u3))
+   v   = (rhe(-u1, 8), rhe(-u2, 8), rhe(-u3, 8))
+                                              fail unless -2^15 <= vi < 2^15
 
-A solve whose pivot fails returns the valid flag clear and v = 0. Because the
-threshold scales with the largest diagonal entry after normalization, the test
-depends on the geometry of the cosines alone and not on the Doppler values.
-The solver accepts a new system at most every 32 cycles and returns each
-result at most 64 cycles after accepting it, in order.
+Every value in these steps, that is each mulq and mul and the result of each
+addition or subtraction from left to right, must lie in the signed 32-bit
+range, and the solve fails if one does not. A failed solve returns
+the valid flag clear and v = 0; a solve that passes every check returns the
+valid flag set. The solver accepts a new system at most every 32 cycles
+and returns each result at most 64 cycles after accepting it, in order.
+
+Let v* = -1024 M^-1 B be the exact solution of the 48-bit sums, and
+kappa = ||M|| ||M^-1|| the condition number of M in the largest absolute row
+sum norm. Every component of a valid result lies within
+
+.. code-block:: text
+
+   E = 1 + kappa * (max(abs(v*x), abs(v*y), abs(v*z)) + 8192) * 2^-23   LSB
+
+of v*. The final rounding contributes 1/2 LSB. The rounding of b and of the
+forward substitution, at most 3/2 unit of b, moves v by kappa * 1.5 * 2^-12 at
+most. Rounding L to 2^-25 perturbs the factored matrix by at most about 2^-23
+of its norm, which moves v by kappa max(abs(v*)) 2^-23, and the back
+substitution adds less than 2.6 sqrt(kappa) 2^-8. At 255 m/s E is 1.5 LSB for
+kappa = 100 and 5.9 LSB for kappa = 1,000. A valid result therefore never
+stands for an exact solution more than E outside the 16-bit range.
+
+With PIVOT_SHIFT at most 12, abs(L) < 64, and a solve whose pivots pass and
+whose exact solution lies inside the 16-bit range by more than E keeps every
+value within 32 bits and is valid. Saturation and the 16-bit test then fail
+only solutions that are out of range. A larger PIVOT_SHIFT admits pivots for
+which L or z can leave the 32-bit range, and those solves fail.
 
 Residual, weight and inlier
 ---------------------------
@@ -315,7 +354,98 @@ For N = 1,024, H = 64, K = 4 and LANES = 8 the frame period in back-to-back
 traffic is at most 14,500 cycles. The refinement turnaround, from the cycle in
 which the last detection of a pass is accumulated to the cycle in which the
 first residual of the next pass is formed, is at most 96 cycles: 12 for drain
-and normalization, 64 for the solve, 16 to restart the stream and 4 spare.
+and normalization, 64 for the solve, 16 to restart and 4 spare.
+
+The sizing estimate for the period is N (ceil(H / LANES) + K + 2) cycles. The
+period as the sequencer schedules it is the sum of the terms below, where c1
+is the size of the first batch and c that of the batch solved during a scoring
+pass (LANES, or fewer for the last batch).
+
+.. code-block:: text
+
+   term                                              cycles
+   label pass, up to the next frame's start          N + 15
+   frame start                                       2
+   first batch                                       29 c1 + 53
+   scoring pass with the next batch                  max(N + 27, 29 c + 54)
+   last scoring pass                                 N + 26
+   refinement pass, each of K                        N + 73
+   result, up to the label pass                      5
+
+In back-to-back traffic the next frame arrives while the label pass reads the
+frame memory, and its last beat is written a few cycles before the label pass
+ends, so ingest adds no term of its own. The frame starts one cycle after the
+label pass ends. Its snapshot is taken during the label pass, and its history
+pass runs beside the first batch and the scoring passes (one cycle per record
+of the two slots and a few more, 452 cycles in the third case below), so
+neither adds to the period here. The history pass adds to it only when it
+outlasts the solves and passes of its frame.
+
+No detection can be scored before the first batch is solved. The first system
+of a batch reaches the solver 23 cycles after the batch starts (three draws,
+three reads, the sums and normalization). The solver takes a system every 29
+cycles and returns each result 57 cycles after taking it, and the sequencer
+acts on the last result of the first batch two cycles later. A scoring pass
+reads the N detections in N cycles, the best hypothesis of the pass is known 25
+cycles after the last read, and the next pass starts two cycles after that, or
+three when it is a scoring pass. The batch started with a scoring pass must
+have returned its last result as well, 29 c + 51 cycles after the pass started,
+and the next pass then starts three cycles later. A batch of eight therefore
+governs the scoring pass when N is below 259. A refinement pass takes 74 cycles
+from its last read to the first read of the next pass: 16 to drain the
+accumulator and normalize, 57 for the solve and one to restart. The
+``TURNAROUND`` register reports these 74 cycles. The result takes five cycles
+from the end of the last pass to the start of the label pass while
+``res_ready`` is high. A batch whose first sample is drawn again, or whose
+first read loses its bank to the scoring stream, takes one cycle more.
+
+When no batch governs a scoring pass, the period is N (ceil(H / LANES) + K + 1)
+plus a fixed part of 29 c1 + 101 + 27 (ceil(H / LANES) - 1) + 73 K cycles, so
+the design is under the estimate when the fixed part is below N and over it
+when the fixed part is above N. The periods below were measured in simulation
+with frames sent back to back, as the interval between two result transfers.
+
+.. list-table:: Frame period in cycles
+   :header-rows: 1
+
+   * - N
+     - H
+     - K
+     - estimate
+     - derived
+     - measured
+   * - 1,024
+     - 64
+     - 4
+     - 14,336
+     - 14,126
+     - 14,126
+   * - 256
+     - 64
+     - 4
+     - 3,584
+     - 4,163
+     - 4,166
+   * - 256
+     - 4
+     - 1
+     - 1,024
+     - 1,058
+     - 1,058
+
+At N = 1,024 the fixed part is 814 cycles, 210 below N. With N = 256, H = 4 and
+K = 1 it is 290 cycles, 34 above N, mostly the first batch of four solves (169
+cycles) and the refinement turnaround. With N = 256, H = 64 and K = 4 the fixed
+part is again 814 cycles, and each of the seven scoring passes that run with a
+batch of eight takes 286 cycles instead of 283, because the last of the eight
+solves returns 29 x 8 + 51 = 283 cycles after the pass starts, three cycles
+after the best hypothesis of the pass is known. Of the 579 cycles over the
+estimate, 21 are spent waiting for these batches and the rest are the fixed
+part. In the measured frame three batches lost a cycle on their first sample,
+which gives 4,166. At the solver's specified limits, a system every 32 cycles
+and a result within 64, the first batch of eight would take 313 cycles and each
+refinement pass N + 80, and the period for N = 1,024, H = 64 and K = 4 would be
+14,182 cycles.
 
 Weight table
 ------------

@@ -49,21 +49,13 @@ package monoceros_model_pkg;
     return quotient;
   endfunction
 
-  int unsigned saturations = 0;
-
   function automatic longint saturate(longint value, int width);
     longint high;
     longint low;
     high = (64'sd1 <<< (width - 1)) - 1;
     low = -(64'sd1 <<< (width - 1));
-    if (value > high) begin
-      saturations++;
-      return high;
-    end
-    if (value < low) begin
-      saturations++;
-      return low;
-    end
+    if (value > high) return high;
+    if (value < low) return low;
     return value;
   endfunction
 
@@ -117,24 +109,8 @@ package monoceros_model_pkg;
     return value;
   endfunction
 
-  // products that saturate, apart from the sums
-  int unsigned product_saturations = 0;
-
-  function automatic longint sat_product(longint value);
-    longint bounded;
-    bounded = sat32(value);
-    if (bounded != value) begin
-      product_saturations++;
-    end
-    return bounded;
-  endfunction
-
-  function automatic longint mulq(longint x, reciprocal_t r, int fraction);
-    return sat_product(rhe(x * r.scale, 60 - r.shift - fraction));
-  endfunction
-
-  function automatic longint mul(longint a, longint b);
-    return sat_product(rhe(a * b, 16));
+  function automatic bit fits(longint value, int width);
+    return value >= -(64'sd1 <<< (width - 1)) && value < (64'sd1 <<< (width - 1));
   endfunction
 
   function automatic int redundant_sign_bits(longint sum);
@@ -149,33 +125,95 @@ package monoceros_model_pkg;
     return count;
   endfunction
 
+  // sat32(rhe(sum * 2^shift, 24)); the product can be wider than 64 bits
+  function automatic longint scale_rhs(longint sum, int shift);
+    logic signed [127:0] wide;
+    if (shift < 24) begin
+      return sat32(rhe(sum, 24 - shift));
+    end
+    wide = 128'(sum) <<< (shift - 24);
+    if (wide > 128'sh7FFF_FFFF) return 64'sh7FFF_FFFF;
+    if (wide < -128'sh8000_0000) return -64'sh8000_0000;
+    return longint'(wide);
+  endfunction
+
   // order of sums: m11 m12 m13 m22 m23 m33 b1 b2 b3
   function automatic void normalize(input longint sums [9], output longint system [9]);
     int shift;
     longint shifted;
     shift = 47;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 6; i++) begin
       if (redundant_sign_bits(wrap48(sums[i])) < shift) begin
         shift = redundant_sign_bits(wrap48(sums[i]));
       end
     end
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 6; i++) begin
       shifted = wrap48(wrap48(sums[i]) <<< shift);
       system[i] = shifted >>> 16;
     end
+    for (int i = 6; i < 9; i++) begin
+      system[i] = scale_rhs(wrap48(sums[i]), shift);
+    end
   endfunction
 
-  function automatic bit solve_system(input longint system [9], input int pivot_shift,
-                               output int velocity [3]);
+  typedef enum {SOLVE_VALID, SOLVE_PIVOT, SOLVE_RHS, SOLVE_PRODUCT, SOLVE_SUM, SOLVE_RANGE} solve_outcome_t;
+
+  // solves that fail on a value out of range, by kind
+  int unsigned rhs_failures = 0;
+  int unsigned product_failures = 0;
+  int unsigned sum_failures = 0;
+  int unsigned range_failures = 0;
+
+  // every solve with its 48-bit sums, while the testbench asks for them
+  typedef struct {
+    longint sums [9];
+    int pivot_shift;
+    bit refinement;
+    solve_outcome_t outcome;
+    int velocity [3];
+  } solve_record_t;
+
+  bit log_solves = 1'b0;
+  solve_record_t solve_log [$];
+
+  // the first value of a solve that leaves 32 bits decides its outcome
+  function automatic longint checked(longint value, solve_outcome_t kind, inout solve_outcome_t outcome);
+    if (!fits(value, 32) && outcome == SOLVE_VALID) begin
+      outcome = kind;
+    end
+    return value;
+  endfunction
+
+  function automatic longint mulq(longint x, reciprocal_t r, int fraction, inout solve_outcome_t outcome);
+    return checked(rhe(x * r.scale, 60 - r.shift - fraction), SOLVE_PRODUCT, outcome);
+  endfunction
+
+  function automatic longint mul(longint l, longint x, inout solve_outcome_t outcome);
+    return checked(rhe(l * x, 24), SOLVE_PRODUCT, outcome);
+  endfunction
+
+  function automatic longint difference(longint value, inout solve_outcome_t outcome);
+    return checked(value, SOLVE_SUM, outcome);
+  endfunction
+
+  // A value out of range ends the solve at once, because operands wider than 32 bits
+  // could overflow the 64-bit products that follow. Products are taken one statement
+  // ahead of their difference, so that each call sees the outcome of the one before.
+  function automatic solve_outcome_t solve_system(input longint system [9], input int pivot_shift,
+                                                  output int velocity [3]);
     longint a11, a12, a13, a22, a23, a33, b1, b2, b3;
     longint largest, threshold;
     longint d1, d2, d3, l21, l31, l32, t23;
     longint y1, y2, y3, z1, z2, z3, u1, u2, u3;
+    longint product;
+    longint result [3];
     reciprocal_t r1, r2, r3;
+    solve_outcome_t outcome;
 
     velocity[0] = 0;
     velocity[1] = 0;
     velocity[2] = 0;
+    outcome = SOLVE_VALID;
     a11 = system[0];
     a12 = system[1];
     a13 = system[2];
@@ -186,6 +224,10 @@ package monoceros_model_pkg;
     b2 = system[7];
     b3 = system[8];
 
+    for (int i = 6; i < 9; i++) begin
+      if (!fits(system[i], 31)) return SOLVE_RHS;
+    end
+
     largest = a11;
     if (a22 > largest) largest = a22;
     if (a33 > largest) largest = a33;
@@ -193,37 +235,91 @@ package monoceros_model_pkg;
 
     // factor
     d1 = a11;
-    if (!(d1 > threshold)) return 1'b0;
+    if (!(d1 > threshold)) return SOLVE_PIVOT;
     r1 = reciprocal(d1);
-    l21 = mulq(a12, r1, 16);
-    l31 = mulq(a13, r1, 16);
-    d2 = sat32(a22 - mul(l21, a12));
-    if (!(d2 > threshold)) return 1'b0;
+    l21 = mulq(a12, r1, 24, outcome);
+    l31 = mulq(a13, r1, 24, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l21, a12, outcome);
+    d2 = difference(a22 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    if (!(d2 > threshold)) return SOLVE_PIVOT;
     r2 = reciprocal(d2);
-    t23 = sat32(a23 - mul(l21, a13));
-    l32 = mulq(t23, r2, 16);
-    d3 = sat32(a33 - mul(l31, a13));
-    d3 = sat32(d3 - mul(l32, t23));
-    if (!(d3 > threshold)) return 1'b0;
+    product = mul(l21, a13, outcome);
+    t23 = difference(a23 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    l32 = mulq(t23, r2, 24, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l31, a13, outcome);
+    d3 = difference(a33 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l32, t23, outcome);
+    d3 = difference(d3 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    if (!(d3 > threshold)) return SOLVE_PIVOT;
     r3 = reciprocal(d3);
 
     // substitute
     y1 = b1;
-    y2 = sat32(b2 - mul(l21, y1));
-    y3 = sat32(b3 - mul(l31, y1));
-    y3 = sat32(y3 - mul(l32, y2));
-    z1 = mulq(y1, r1, 10);
-    z2 = mulq(y2, r2, 10);
-    z3 = mulq(y3, r3, 10);
+    product = mul(l21, y1, outcome);
+    y2 = difference(b2 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l31, y1, outcome);
+    y3 = difference(b3 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l32, y2, outcome);
+    y3 = difference(y3 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    z1 = mulq(y1, r1, 26, outcome);
+    z2 = mulq(y2, r2, 26, outcome);
+    z3 = mulq(y3, r3, 26, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
     u3 = z3;
-    u2 = sat32(z2 - mul(l32, u3));
-    u1 = sat32(z1 - mul(l21, u2));
-    u1 = sat32(u1 - mul(l31, u3));
+    product = mul(l32, u3, outcome);
+    u2 = difference(z2 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l21, u2, outcome);
+    u1 = difference(z1 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
+    product = mul(l31, u3, outcome);
+    u1 = difference(u1 - product, outcome);
+    if (outcome != SOLVE_VALID) return outcome;
 
-    velocity[0] = int'(sat16(-u1));
-    velocity[1] = int'(sat16(-u2));
-    velocity[2] = int'(sat16(-u3));
-    return 1'b1;
+    result[0] = rhe(-u1, 8);
+    result[1] = rhe(-u2, 8);
+    result[2] = rhe(-u3, 8);
+    for (int a = 0; a < 3; a++) begin
+      if (!fits(result[a], 16)) return SOLVE_RANGE;
+    end
+    for (int a = 0; a < 3; a++) begin
+      velocity[a] = int'(result[a]);
+    end
+    return SOLVE_VALID;
+  endfunction
+
+  function automatic bit solve_sums(input longint sums [9], input int pivot_shift, input bit refinement,
+                                    output int velocity [3]);
+    longint system [9];
+    solve_outcome_t outcome;
+    solve_record_t record;
+    normalize(sums, system);
+    outcome = solve_system(system, pivot_shift, velocity);
+    case (outcome)
+      SOLVE_RHS: rhs_failures++;
+      SOLVE_PRODUCT: product_failures++;
+      SOLVE_SUM: sum_failures++;
+      SOLVE_RANGE: range_failures++;
+      default: ;
+    endcase
+    if (log_solves) begin
+      record.sums = sums;
+      record.pivot_shift = pivot_shift;
+      record.refinement = refinement;
+      record.outcome = outcome;
+      record.velocity = velocity;
+      solve_log.push_back(record);
+    end
+    return outcome == SOLVE_VALID;
   endfunction
 
   // checked detection fields
@@ -466,7 +562,6 @@ package monoceros_model_pkg;
       logic [31:0] state;
       int samples [3];
       longint sums [9];
-      longint system [9];
       int velocity [3];
       int estimate [3];
       int scores [HYPOTHESES_MAX];
@@ -527,8 +622,7 @@ package monoceros_model_pkg;
           for (int k = 0; k < 3; k++) begin
             accumulate(sums, det[samples[k]], 1);
           end
-          normalize(sums, system);
-          info_hypothesis_valid[h] = solve_system(system, int'(frame_config.pivot_shift), velocity);
+          info_hypothesis_valid[h] = solve_sums(sums, int'(frame_config.pivot_shift), 1'b0, velocity);
           info_hypothesis_velocity[h] = velocity;
 
           // scoring
@@ -562,8 +656,7 @@ package monoceros_model_pkg;
               accumulate(sums, det[i],
                          longint'(frame_weights[weight_index(r, int'(frame_config.rshift))]));
             end
-            normalize(sums, system);
-            if (!solve_system(system, int'(frame_config.pivot_shift), velocity)) begin
+            if (!solve_sums(sums, int'(frame_config.pivot_shift), 1'b1, velocity)) begin
               valid = 1'b0;
               info_refine_failed = 1'b1;
               break;

@@ -1300,6 +1300,170 @@ module monoceros_tb;
     check_config_registers("idle end");
   endtask
 
+  function automatic real magnitude(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
+  // exact solution of the 48-bit normal equations, and the accuracy bound of a valid solve
+  function automatic bit exact_solution(input longint sums [9], output real velocity [3], output real bound);
+    real m [3][3];
+    real inverse [3][3];
+    real determinant;
+    real norm;
+    real inverse_norm;
+    real row;
+    real inverse_row;
+    real largest;
+
+    m[0][0] = real'(sums[0]);
+    m[0][1] = real'(sums[1]);
+    m[0][2] = real'(sums[2]);
+    m[1][1] = real'(sums[3]);
+    m[1][2] = real'(sums[4]);
+    m[2][2] = real'(sums[5]);
+    m[1][0] = m[0][1];
+    m[2][0] = m[0][2];
+    m[2][1] = m[1][2];
+
+    // cofactors, then the inverse
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        inverse[i][j] = m[(j + 1) % 3][(i + 1) % 3] * m[(j + 2) % 3][(i + 2) % 3]
+                      - m[(j + 1) % 3][(i + 2) % 3] * m[(j + 2) % 3][(i + 1) % 3];
+      end
+    end
+    determinant = m[0][0] * inverse[0][0] + m[0][1] * inverse[1][0] + m[0][2] * inverse[2][0];
+    velocity = '{0.0, 0.0, 0.0};
+    bound = 0.0;
+    if (determinant == 0.0) return 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      for (int j = 0; j < 3; j++) begin
+        inverse[i][j] /= determinant;
+      end
+    end
+
+    norm = 0.0;
+    inverse_norm = 0.0;
+    largest = 0.0;
+    for (int i = 0; i < 3; i++) begin
+      row = 0.0;
+      inverse_row = 0.0;
+      for (int j = 0; j < 3; j++) begin
+        row += magnitude(m[i][j]);
+        inverse_row += magnitude(inverse[i][j]);
+        velocity[i] -= 1024.0 * inverse[i][j] * real'(sums[6 + j]);
+      end
+      if (row > norm) norm = row;
+      if (inverse_row > inverse_norm) inverse_norm = inverse_row;
+      if (magnitude(velocity[i]) > largest) largest = magnitude(velocity[i]);
+    end
+    bound = 1.0 + norm * inverse_norm * (largest + 8192.0) / 8388608.0;
+    return 1'b1;
+  endfunction
+
+  int solves_checked = 0;
+  int solves_valid = 0;
+  int fast_hypotheses = 0;
+  int fast_refinements = 0;
+  real worst_error = 0.0;
+  real worst_share = 0.0;
+
+  // every solve that the model has made since the last call, against its exact solution
+  function automatic void check_solves(string what);
+    solve_record_t record;
+    real exact [3];
+    real bound;
+    real error;
+    real largest;
+
+    while (solve_log.size() > 0) begin
+      record = solve_log.pop_front();
+      solves_checked++;
+      if (!exact_solution(record.sums, exact, bound)) begin
+        if (record.outcome == SOLVE_VALID) fail($sformatf("%s: a singular system solves as valid", what));
+        continue;
+      end
+      largest = 0.0;
+      foreach (exact[a]) begin
+        if (magnitude(exact[a]) > largest) largest = magnitude(exact[a]);
+      end
+      if (record.outcome == SOLVE_VALID) begin
+        solves_valid++;
+        if (exact[0] * exact[0] + exact[1] * exact[1] + exact[2] * exact[2] >= 25600.0 * 25600.0) begin
+          if (record.refinement) fast_refinements++;
+          else fast_hypotheses++;
+        end
+        for (int a = 0; a < 3; a++) begin
+          error = magnitude(real'(record.velocity[a]) - exact[a]);
+          if (error > worst_error) worst_error = error;
+          if (error / bound > worst_share) worst_share = error / bound;
+          if (error > bound) begin
+            fail($sformatf("%s: valid solve (%0d, %0d, %0d) is %.2f LSB from the exact (%.2f, %.2f, %.2f), bound %.2f",
+                           what, record.velocity[0], record.velocity[1], record.velocity[2], error,
+                           exact[0], exact[1], exact[2], bound));
+            break;
+          end
+        end
+        if (largest > 32768.0 + bound) begin
+          fail($sformatf("%s: valid solve for an exact solution out of range (%.1f, %.1f, %.1f)",
+                         what, exact[0], exact[1], exact[2]));
+        end
+      end else if (record.outcome != SOLVE_PIVOT && record.pivot_shift <= 12 && largest + bound <= 32767.5) begin
+        fail($sformatf("%s: solve fails (%s) with its exact solution (%.1f, %.1f, %.1f) in range",
+                       what, record.outcome.name(), exact[0], exact[1], exact[2]));
+      end
+    end
+  endfunction
+
+  function automatic int unsigned failures_of(solve_outcome_t kind);
+    case (kind)
+      SOLVE_RHS: return rhs_failures;
+      SOLVE_PRODUCT: return product_failures;
+      SOLVE_SUM: return sum_failures;
+      SOLVE_RANGE: return range_failures;
+      default: return 0;
+    endcase
+  endfunction
+
+  // pivot shift, outcome and three detections (Doppler, cx, cy, cz), all out of the 16-bit range
+  localparam int FAILING [9][14] = '{
+    '{12, SOLVE_RHS,     0, -3, 10, 1,        0, -6, -12, -8,      30956, -8, -8, -16},
+    '{31, SOLVE_PRODUCT, -32767, 46, 69, 246, 0, -166, -243, 19,   32767, 96, 140, -253},
+    '{12, SOLVE_PRODUCT, -32767, 39, 42, 58,  0, -37, -64, 58,     -29291, -24, -39, -30},
+    '{12, SOLVE_PRODUCT, -32767, 9, 35, -42,  0, 49, 64, 27,       32767, -10, 9, -52},
+    '{12, SOLVE_PRODUCT, -32767, -44, 22, -37, -15715, 62, -54, -37, -17504, 14, 7, 56},
+    '{12, SOLVE_SUM,     32767, -18, -34, 55, 0, 9, 48, -1,        -32767, -4, -57, 60},
+    '{12, SOLVE_SUM,     0, 3, 13, -5,        32767, -1, -2, -2,   0, -5, -16, 12},
+    '{12, SOLVE_SUM,     -32767, 48, 19, -21, -32767, 0, 4, 20,    32767, 64, 42, -6},
+    '{12, SOLVE_RANGE,   26563, 600, 100, 0,  0, 392, 946, 0,      0, 392, 900, 300}
+  };
+
+  // a random direction at 204 to 255 m/s, or components of up to 255 m/s each
+  function automatic void fast_velocity(bit corner, output int velocity [3]);
+    real direction [3];
+    real length;
+    real speed;
+    if (corner) begin
+      for (int a = 0; a < 3; a++) begin
+        velocity[a] = scene.random_range(16000, 32767);
+        if (scene.random_word() % 2 == 0) velocity[a] = -velocity[a];
+      end
+      return;
+    end
+    do begin
+      length = 0.0;
+      for (int a = 0; a < 3; a++) begin
+        direction[a] = scene.random_real(-1.0, 1.0);
+        length += direction[a] * direction[a];
+      end
+      length = $sqrt(length);
+    end while (length < 0.2 || length > 1.0);
+    speed = scene.random_real(26200.0, 32767.0);
+    for (int a = 0; a < 3; a++) begin
+      velocity[a] = round_real(speed * direction[a] / length);
+    end
+  endfunction
+
   task automatic run_limits();
     config_t value;
     logic [127:0] beats [$];
@@ -1308,13 +1472,20 @@ module monoceros_tb;
     int fast [3];
     monoceros_model trial;
     int first;
-    int unsigned saturated;
+    int unsigned failures;
+    solve_outcome_t kind;
+    real centre_azimuth;
+    real centre_elevation;
+    real azimuth;
+    real elevation;
     longint period;
     int formula;
     int bound;
     ahb_status_t status;
     bit found;
 
+    log_solves = 1'b1;
+    solve_log.delete();
     value = reset_config();
     value.hypotheses = 7'd8;
     value.passes = 4'd1;
@@ -1376,27 +1547,56 @@ module monoceros_tb;
     beats.push_back(scene.detection_at(3.14159, 0.0, standstill, -32000, 0));
     send_and_wait(beats);
 
-    // a hypothesis whose solve saturates in 32 bits
+    // a hypothesis whose forward substitution once left 32 bits at 46 m/s
     velocity_of(-4520, -3710, 347, fast);
     beats.delete();
     beats.push_back(scene.detection_at(-1.08, -0.14, fast, 0, 0));
     beats.push_back(scene.detection_at(-1.0, -0.06, fast, 0, 0));
     beats.push_back(scene.detection_at(0.39, -0.26, fast, 0, 0));
-    saturated = saturations;
     trial = predict(beats);
-    if (!trial.info_valid || saturations == saturated) fail("bench: the saturating frame does not saturate in the model");
+    if (!trial.info_valid) fail("bench: the C6 frame is not valid in the model");
+    check_solves("C6 frame");
     send_and_wait(beats);
 
-    // a product that saturates in 32 bits, in each solver core
-    beats.delete();
-    beats.push_back(detection_fields(26563, 600, 100, 0));
-    beats.push_back(detection_fields(0, 392, 946, 0));
-    beats.push_back(detection_fields(0, 392, 900, 300));
-    saturated = product_saturations;
-    trial = predict(beats);
-    if (!trial.info_valid || product_saturations == saturated) fail("bench: no product saturates in the model");
-    send_and_wait(beats);
-    send_and_wait(beats);
+    // one frame for each way a solve can leave its range, sent twice to reach both solver cores
+    foreach (FAILING[f]) begin
+      reg_write(ADDRESS_PIVOT_SHIFT, FAILING[f][0]);
+      beats.delete();
+      for (int k = 0; k < 3; k++) begin
+        beats.push_back(detection_fields(FAILING[f][2 + 4 * k], FAILING[f][3 + 4 * k], FAILING[f][4 + 4 * k],
+                                         FAILING[f][5 + 4 * k]));
+      end
+      kind = solve_outcome_t'(FAILING[f][1]);
+      failures = failures_of(kind);
+      trial = predict(beats);
+      if (trial.info_valid || failures_of(kind) == failures) begin
+        fail($sformatf("bench: frame %0d does not fail with %s in the model", f, kind.name()));
+      end
+      send_and_wait(beats);
+      send_and_wait(beats);
+    end
+    reg_write(ADDRESS_PIVOT_SHIFT, 12);
+    check_solves("failing frames");
+
+    // three detections at up to 255 m/s, across the field of view or bunched
+    for (int f = 0; f < 32; f++) begin
+      fast_velocity(f % 8 == 7, fast);
+      beats.delete();
+      centre_azimuth = scene.random_real(-1.0, 1.0);
+      centre_elevation = scene.random_real(-0.3, 0.3);
+      for (int k = 0; k < 3; k++) begin
+        if (f % 2 == 0) begin
+          azimuth = scene.random_real(-1.1, 1.1);
+          elevation = scene.random_real(-0.35, 0.35);
+        end else begin
+          azimuth = centre_azimuth + scene.random_real(-0.12, 0.12);
+          elevation = centre_elevation + scene.random_real(-0.05, 0.05);
+        end
+        beats.push_back(scene.detection_at(azimuth, elevation, fast, 0, (f % 4 < 2) ? 0 : 2));
+      end
+      send_and_wait(beats);
+    end
+    check_solves("fast hypotheses");
 
     // a singular frame of three
     beats.delete();
@@ -1448,6 +1648,18 @@ module monoceros_tb;
     reload_table(table_cauchy);
     reg_write(ADDRESS_RSHIFT, 4);
 
+    // refinement at up to 255 m/s over the full elevation spread and over a thin one
+    reg_write(ADDRESS_HYPOTHESES, 16);
+    reg_write(ADDRESS_PASSES, 3);
+    for (int f = 0; f < 6; f++) begin
+      fast_velocity(f == 5, fast);
+      scene.elevation_limit = (f % 2 == 0) ? 0.35 : 0.04;
+      scene.make_frame(300, fast, beats);
+      send_and_wait(beats);
+    end
+    scene.elevation_limit = 0.35;
+    check_solves("fast refinement");
+
     // full and overfull frames
     reg_write(ADDRESS_HYPOTHESES, 1);
     reg_write(ADDRESS_PASSES, 0);
@@ -1492,6 +1704,29 @@ module monoceros_tb;
     end
     check_core_registers("limits");
 
+    // N = 256, H = 4, K = 1 back to back
+    reg_write(ADDRESS_HYPOTHESES, 4);
+    reg_write(ADDRESS_PASSES, 1);
+    first = results_out;
+    for (int f = 0; f < 3; f++) begin
+      velocity_of(1100 - 150 * f, -80, 30, velocity);
+      scene.make_frame(256, velocity, beats);
+      send_frame(beats);
+    end
+    wait_quiet();
+    period = largest_period(first);
+    formula = 256 * (1 + 1 + 2);
+
+    // label pass to the next start, first batch of four solves, one scoring and one refinement pass, the
+    // result, and four cycles more for redrawn samples
+    bound = (256 + 15) + 2 + (29 * 4 + 53) + (256 + 26) + (256 + 73) + 5 + 4;
+    $display("FIGURE n256_partial_cycles %0d", period);
+    $display("FIGURE n256_partial_formula_cycles %0d", formula);
+    if (period > bound) begin
+      fail($sformatf("N = 256, H = 4 frame period %0d cycles exceeds %0d (formula %0d)", period, bound, formula));
+    end
+    check_core_registers("partial load");
+
     // Each lane holds its own table and pending hypothesis, which reach the result only
     // through a best hypothesis. Seeds are chosen so that the best falls in each lane of
     // the second batch in turn, with residuals in every row and column of the table. The
@@ -1530,6 +1765,13 @@ module monoceros_tb;
     end
     scene.moving_percent = 20;
     check_core_registers("lanes");
+
+    check_solves("limits");
+    log_solves = 1'b0;
+    note($sformatf("%0d solves checked, %0d valid, %0d hypotheses and %0d refinement solves above 200 m/s",
+                   solves_checked, solves_valid, fast_hypotheses, fast_refinements));
+    note($sformatf("worst error of a valid solve %.3f LSB, %.3f of its bound", worst_error, worst_share));
+    if (fast_hypotheses == 0 || fast_refinements == 0) fail("bench: no valid solve above 200 m/s");
   endtask
 
   task automatic run_backpressure();
