@@ -256,13 +256,13 @@ module reweight (
     sum_tag <= product_tag;
   end
 
-  // common shift: the fewest redundant sign bits over the nine sums
+  // common shift: the fewest redundant sign bits over the six matrix sums
   logic [46:0] sign_change;
   logic [5:0]  shift_amount;
 
   always_comb begin
     sign_change = '0;
-    for (int i = 0; i < 9; i++) begin
+    for (int i = 0; i < 6; i++) begin
       sign_change = sign_change | (sum[i][47:1] ^ sum[i][46:0]);
     end
     shift_amount = 6'd47;
@@ -343,7 +343,14 @@ module reweight (
   logic [8:0][47:0]  held_sum;
   logic [5:0]        held_shift;
   logic [6:0]        held_tag;
-  logic [2:0][47:0]  selected;
+  logic [2:0][55:0]  selected;
+  logic [2:0][55:0]  shifted;
+  logic [47:0]       wide_mask;
+  logic [47:0]       sticky_mask;
+  logic [2:0]        wide;
+  logic [2:0]        round_up;
+  logic [2:0][32:0]  rounded;
+  logic [2:0][31:0]  right_side;
   logic [2:0][31:0]  normalized;
 
   clock_gate u_cg_held (
@@ -359,14 +366,33 @@ module reweight (
     held_tag <= sum_tag;
   end
 
+  // the matrix sums enter the shifter eight bits above the right-hand sums,
+  // so bits 55:24 serve both, and the right-hand side is then rounded half
+  // to even and saturated
+  always_comb begin
+    for (int i = 0; i < 48; i++) begin
+      wide_mask[i]   = 7'(i) + {1'b0, held_shift} >= 7'd55;
+      sticky_mask[i] = 7'(i) + {1'b0, held_shift} < 7'd23;
+    end
+  end
+
   always_comb begin
     for (int j = 0; j < 3; j++) begin
       case (word_group)
-        2'd0:    selected[j] = held_sum[j];
-        2'd1:    selected[j] = held_sum[3 + j];
-        default: selected[j] = held_sum[6 + j];
+        2'd0:    selected[j] = {held_sum[j], 8'h00};
+        2'd1:    selected[j] = {held_sum[3 + j], 8'h00};
+        default: selected[j] = {{8{held_sum[6 + j][47]}}, held_sum[6 + j]};
       endcase
-      normalized[j] = 32'((selected[j] << held_shift) >> 16);
+      shifted[j]    = selected[j] << held_shift;
+      wide[j]       = ((held_sum[6 + j] ^ {48{held_sum[6 + j][47]}}) & wide_mask) != 48'h0;
+      round_up[j]   = shifted[j][23] && (shifted[j][24] || (held_sum[6 + j] & sticky_mask) != 48'h0);
+      rounded[j]    = {shifted[j][55], shifted[j][55:24]} + {32'h0, round_up[j]};
+      if (wide[j] || rounded[j][32] != rounded[j][31]) begin
+        right_side[j] = {held_sum[6 + j][47], {31{!held_sum[6 + j][47]}}};
+      end else begin
+        right_side[j] = rounded[j][31:0];
+      end
+      normalized[j] = word_group == 2'd2 ? right_side[j] : shifted[j][55:24];
     end
   end
 

@@ -36,9 +36,10 @@ module solver (
   logic [1:0][31:0]  u2;
   logic [1:0][31:0]  u3;
 
-  logic [32:0]       velocity_x;
-  logic [32:0]       velocity_y;
-  logic [32:0]       velocity_z;
+  logic [33:0]       velocity_x;
+  logic [33:0]       velocity_y;
+  logic [33:0]       velocity_z;
+  logic              velocity_ok;
 
   // acceptance
   assign transfer = in_valid && in_ready;
@@ -110,27 +111,30 @@ module solver (
     .gated_clk   (gclk_output)
   );
 
-  // the velocity is -u, and sat16(-sat32(a - b)) equals sat16(b - a)
-  assign velocity_x = {product_u1[output_core_q][31], product_u1[output_core_q]} - {partial_u1[output_core_q][31], partial_u1[output_core_q]};
-  assign velocity_y = 33'h0 - {u2[output_core_q][31], u2[output_core_q]};
-  assign velocity_z = 33'h0 - {u3[output_core_q][31], u3[output_core_q]};
+  // the velocity is -u rounded half to even at bit 8: -u + 128 holds it
+  // rounded half up in bits 23:8, and a tie (low byte zero) clears bit 0.
+  // The last subtraction of u1 needs no 32-bit check of its own, because
+  // a u1 outside 32 bits also fails the 16-bit range.
+  assign velocity_x = {{2{product_u1[output_core_q][31]}}, product_u1[output_core_q]} - {{2{partial_u1[output_core_q][31]}}, partial_u1[output_core_q]} + 34'd128;
+  assign velocity_y = 34'd128 - {{2{u2[output_core_q][31]}}, u2[output_core_q]};
+  assign velocity_z = 34'd128 - {{2{u3[output_core_q][31]}}, u3[output_core_q]};
 
-  function automatic logic [15:0] saturate_16(input logic [32:0] value);
-    if (!value[32] && value[31:15] != 17'h0) begin
-      saturate_16 = 16'h7FFF;
-    end else if (value[32] && value[31:15] != 17'h1FFFF) begin
-      saturate_16 = 16'h8000;
-    end else begin
-      saturate_16 = value[15:0];
-    end
+  function automatic logic [15:0] rounded_16(input logic [23:0] value);
+    rounded_16 = {value[23:9], value[8] && value[7:0] != 8'h0};
   endfunction
+
+  function automatic logic fits_16(input logic [10:0] high);
+    fits_16 = high == {11{high[0]}};
+  endfunction
+
+  assign velocity_ok = !failed[output_core_q] && fits_16(velocity_x[33:23]) && fits_16(velocity_y[33:23]) && fits_16(velocity_z[33:23]);
 
   always_ff @(posedge gclk_output) begin
     out_tag         <= result_tag[output_core_q];
-    out_ok          <= !failed[output_core_q];
-    out_velocity[0] <= failed[output_core_q] ? 16'h0 : saturate_16(velocity_x);
-    out_velocity[1] <= failed[output_core_q] ? 16'h0 : saturate_16(velocity_y);
-    out_velocity[2] <= failed[output_core_q] ? 16'h0 : saturate_16(velocity_z);
+    out_ok          <= velocity_ok;
+    out_velocity[0] <= velocity_ok ? rounded_16(velocity_x[23:0]) : 16'h0;
+    out_velocity[1] <= velocity_ok ? rounded_16(velocity_y[23:0]) : 16'h0;
+    out_velocity[2] <= velocity_ok ? rounded_16(velocity_z[23:0]) : 16'h0;
   end
 
   // rules

@@ -65,8 +65,8 @@ module solver_core (
   localparam logic [3:0] PIVOT_SLOT [PIVOT_SOURCES] = '{A11, D2, D3};
 
   localparam logic [1:0] MUL    = 2'd0;
-  localparam logic [1:0] MULQ16 = 2'd1;
-  localparam logic [1:0] MULQ10 = 2'd2;
+  localparam logic [1:0] MULQ24 = 2'd1;
+  localparam logic [1:0] MULQ26 = 2'd2;
 
   typedef struct packed {
     logic                     issue;
@@ -83,6 +83,7 @@ module solver_core (
 
   typedef struct packed {
     logic [SLOTS-1:0]         write;
+    logic                     range_check;
     logic                     subtract;
     logic [X_SOURCES-1:0]     x_select;
   } write_t;
@@ -118,19 +119,19 @@ module solver_core (
   // ready nine steps after its pivot is normalized
   function automatic operation_t scheduled(input logic [5:0] step);
     case (step)
-      6'd10: scheduled = operation(A12, B_Q, MULQ16, 1'b0, L21);
-      6'd11: scheduled = operation(A13, B_Q, MULQ16, 1'b0, L31);
-      6'd12: scheduled = operation(B1, B_Q, MULQ10, 1'b0, Z1);
+      6'd10: scheduled = operation(A12, B_Q, MULQ24, 1'b0, L21);
+      6'd11: scheduled = operation(A13, B_Q, MULQ24, 1'b0, L31);
+      6'd12: scheduled = operation(B1, B_Q, MULQ26, 1'b0, Z1);
       6'd14: scheduled = operation(A12, B_L21, MUL, 1'b1, D2);
       6'd15: scheduled = operation(A13, B_L21, MUL, 1'b1, T23);
       6'd16: scheduled = operation(B1, B_L21, MUL, 1'b1, Y2);
       6'd17: scheduled = operation(A13, B_L31, MUL, 1'b1, E3);
       6'd18: scheduled = operation(B1, B_L31, MUL, 1'b1, F3);
-      6'd27: scheduled = operation(T23, B_Q, MULQ16, 1'b0, L32);
-      6'd28: scheduled = operation(Y2, B_Q, MULQ10, 1'b0, Z2);
+      6'd27: scheduled = operation(T23, B_Q, MULQ24, 1'b0, L32);
+      6'd28: scheduled = operation(Y2, B_Q, MULQ26, 1'b0, Z2);
       6'd31: scheduled = operation(T23, B_L32, MUL, 1'b1, D3);
       6'd32: scheduled = operation(Y2, B_L32, MUL, 1'b1, Y3);
-      6'd44: scheduled = operation(Y3, B_Q, MULQ10, 1'b0, U3);
+      6'd44: scheduled = operation(Y3, B_Q, MULQ26, 1'b0, U3);
       6'd48: scheduled = operation(U3, B_L32, MUL, 1'b1, U2);
       6'd49: scheduled = operation(U3, B_L31, MUL, 1'b0, M31);
       6'd52: scheduled = operation(U2, B_L21, MUL, 1'b1, G1);
@@ -184,6 +185,7 @@ module solver_core (
     earlier = scheduled(step - 6'd3);
     written = '0;
     written.write[earlier.slot] = earlier.valid;
+    written.range_check = earlier.valid;
     written.subtract = earlier.subtract;
     for (int i = 0; i < X_SOURCES; i++) begin
       written.x_select[i] = earlier.valid && earlier.subtract && earlier.slot == X_SLOT[i];
@@ -206,6 +208,7 @@ module solver_core (
   logic [A_SOURCES-1:0]     a_select_q;
   logic [B_SOURCES-1:0]     b_select_q;
   logic [1:0]               mode_q;
+  logic                     range_check_q;
   logic                     subtract_q;
   logic [X_SOURCES-1:0]     x_select_q;
   logic [PIVOT_SOURCES-1:0] pivot_select_q;
@@ -233,15 +236,16 @@ module solver_core (
   logic [31:0]        pivot;
   logic               pivot_above;
 
-  logic [31:0]        truncated;
-  logic               negative;
+  logic [32:0]        truncated;
   logic               in_range;
   logic               round_up;
-  logic [31:0]        bounded;
-  logic               carry;
+  logic [33:0]        rounded;
   logic [31:0]        accumulator;
   logic [32:0]        sum;
   logic [31:0]        result;
+  logic               first_check;
+  logic               right_side_wide;
+  logic               result_wide;
 
   // step counter
   always_comb begin
@@ -329,6 +333,7 @@ module solver_core (
     threshold_load_q  <= now_next.threshold_load;
     threshold_max_q   <= now_next.threshold_max;
     threshold_shift_q <= now_next.threshold_shift;
+    range_check_q     <= written_next.range_check;
     subtract_q        <= written_next.subtract;
     x_select_q        <= written_next.x_select;
   end
@@ -356,8 +361,8 @@ module solver_core (
     end else if (threshold_shift_q) begin
       threshold_q <= $signed(threshold_q) >>> pivot_shift_q;
     end
-    if (check_q) begin
-      fail_q <= (fail_q && !pivot_select_q[0]) || !pivot_above;
+    if (check_q || range_check_q) begin
+      fail_q <= (fail_q && !first_check) || (check_q && !pivot_above) || (first_check && right_side_wide) || (range_check_q && result_wide);
     end
   end
 
@@ -387,9 +392,9 @@ module solver_core (
 
   always_comb begin
     case (mode_q)
-      MULQ16: shift = 6'd44 - {1'b0, reciprocal_shift};
-      MULQ10: shift = 6'd50 - {1'b0, reciprocal_shift};
-      default: shift = 6'd16;
+      MULQ24: shift = 6'd36 - {1'b0, reciprocal_shift};
+      MULQ26: shift = 6'd34 - {1'b0, reciprocal_shift};
+      default: shift = 6'd24;
     endcase
   end
 
@@ -402,12 +407,11 @@ module solver_core (
     .operand_b    (operand_b),
     .shift        (shift),
     .truncated    (truncated),
-    .negative     (negative),
     .in_range     (in_range),
     .round_up     (round_up)
   );
 
-  // rounding, saturation and subtraction
+  // rounding and subtraction
   always_comb begin
     accumulator = '0;
     for (int i = 0; i < X_SOURCES; i++) begin
@@ -415,11 +419,15 @@ module solver_core (
     end
   end
 
-  // a rounded-up maximum would leave the range, so it takes no carry
-  assign bounded = in_range ? truncated : {negative, {31{!negative}}};
-  assign carry   = round_up && in_range && truncated != 32'h7FFF_FFFF;
-  assign sum     = {accumulator[31], accumulator} + (subtract_q ? ~{bounded[31], bounded} : {bounded[31], bounded}) + {32'h0, subtract_q ^ carry};
-  assign result  = (sum[32] == sum[31]) ? sum[31:0] : {sum[32], {31{!sum[32]}}};
+  assign sum    = {accumulator[31], accumulator} + (subtract_q ? ~truncated : truncated) + {32'h0, subtract_q ^ round_up};
+  assign result = sum[31:0];
+
+  // range checks: b on the first pivot check, and every rounded product and
+  // every sum as it is written
+  assign first_check     = check_q && pivot_select_q[0];
+  assign right_side_wide = slot[B1][31] != slot[B1][30] || slot[B2][31] != slot[B2][30] || slot[B3][31] != slot[B3][30];
+  assign rounded         = {truncated[32], truncated} + {33'h0, round_up};
+  assign result_wide     = !in_range || rounded[33:31] != {3{rounded[31]}} || sum[32] != sum[31];
 
   // results
   assign failed     = fail_q;

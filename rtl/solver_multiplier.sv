@@ -6,8 +6,7 @@ module solver_multiplier (
   input  logic [31:0] operand_a,
   input  logic [31:0] operand_b,
   input  logic [5:0]  shift,
-  output logic [31:0] truncated,
-  output logic        negative,
+  output logic [32:0] truncated,
   output logic        in_range,
   output logic        round_up
 );
@@ -31,7 +30,7 @@ module solver_multiplier (
   logic [63:0] product;
   logic [6:0]  round_position;
   logic [6:0]  top_position;
-  logic [32:0] window;
+  logic [33:0] window;
   logic [63:0] below_mask;
   logic [63:0] upper_mask;
   logic        sticky;
@@ -91,8 +90,8 @@ module solver_multiplier (
   assign product = {{16{low_q[47]}}, low_q} + {high_q, 16'h0000};
 
   assign round_position = {1'b0, partial_shift_q} - 7'd1;
-  assign top_position   = {1'b0, partial_shift_q} + 7'd31;
-  assign window         = 33'($signed(product) >>> round_position);
+  assign top_position   = {1'b0, partial_shift_q} + 7'd32;
+  assign window         = 34'($signed(product) >>> round_position);
 
   always_comb begin
     for (int i = 0; i < 64; i++) begin
@@ -104,8 +103,7 @@ module solver_multiplier (
   assign sticky = |(product & below_mask);
 
   always_ff @(posedge gclk_round) begin
-    truncated <= window[32:1];
-    negative  <= product[63];
+    truncated <= window[33:1];
     in_range  <= ((product ^ {64{product[63]}}) & upper_mask) == 64'h0;
     round_up  <= window[0] && (sticky || window[1]);
   end
