@@ -129,10 +129,11 @@ early: place
 # the whole sign-off outside CI: every stage to the GDS, the command on the result, and the project's own
 # checks, which all run even where one fails
 .PHONY: signoff
-signoff: final
+signoff: final views
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
-	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault || status=1; \
+	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault \
+	  check-views check-views-fault cell-report cell-report-fault paths-report || status=1; \
 	exit $$status
 
 # the function checks run beside the layout, which keeps its own thread count
