@@ -529,11 +529,14 @@ through its M4 rails, so over the macros the M5 and M6 straps stand every
 at the east macro was over the limit.
 
 Threshold voltages are mixed. Synthesis and repair take LVT, RVT and SLVT
-cells as timing needs; after routing, each SLVT cell outside the clock
-network takes its LVT twin, which has the same footprint and pins, wherever
-the extracted setup slack at SS stays at 25 ps or more, and a driver whose
-slew comes within 90% of the libraries' limit takes a faster twin. The test
-nets count in that search, because their slews matter whatever the mode.
+cells as timing needs. After routing, each cell outside the clock network
+takes its twin one step slower (SLVT to LVT, LVT to RVT), which has the same
+footprint and pins, wherever the extracted setup slack at SS stays at 25 ps
+or more. At SS an SLVT cell leaks about ten times as much as an LVT cell and
+an LVT cell about six times as much as an RVT cell, and leakage is most of
+the idle power. A driver whose slew comes within 90% of the libraries' limit
+then takes a faster twin. The test nets count in that search, because their
+slews matter whatever the mode.
 
 Clock trees and scan
 --------------------
@@ -553,11 +556,15 @@ macro and from its output register keep their setup slack.
 Port budgets count from the mean clock arrival, so the registers at the ports
 are held near it. After the tree, a port register clocked more than 15 ps
 after the mean takes its leaf buffer's input one buffer higher. After
-routing, on extracted wires, a port register more than 25 ps late is pulled
-one buffer higher (its clock gate's clock pin, where a gate stands between),
-and the leaf of one more than 25 ps early takes one buffer more. Arrivals are
-taken midway between early and late, as the mean is. The target is 30 ps at
-SS and FF.
+routing, on extracted wires, up to six rounds correct what routing moved. In
+each round a port register more than 25 ps late has the tree buffer above it
+(its leaf, or the leaf above its clock gate) take its input one buffer
+higher, but only where that brings the worst port register below the buffer
+nearer the mean and leaves 20 ps of setup slack on their data paths; where it
+does not, the register alone takes its leaf's input net. The leaf of a port
+register more than 25 ps early takes one buffer more. Only one buffer of a
+branch moves in a round. Arrivals are taken midway between early and late,
+as the mean is. The target is 30 ps at SS and FF.
 
 The eight scan chains are stitched again once the tree exists. Each takes a
 band of the block from south to north, runs east along the lower half of the

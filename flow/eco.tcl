@@ -17,21 +17,77 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # port registers onto the mean arrival
 # routing moves the clocks of the port registers by tens of picoseconds, so on the extracted wires a late
-# port register is pulled up one buffer and an early one's leaf takes one buffer more, and the clock nets
-# that changed are routed again
-# below a clock gate the leaf cannot move, so the gate's own clock pin is pulled with all that it clocks
-proc pull_up_through_gate {pin} {
-  set changed [pull_up $pin]
-  if {[llength $changed]} { return $changed }
+# port register's tree buffer takes its input one buffer further up, and an early one's leaf takes one
+# buffer more; the clock nets that changed are routed again
+# a pull moves every register below that buffer, port registers on time among them, so it is made only
+# where it brings the worst of those nearer the mean, and only one buffer of a branch moves in a round
+
+# the buffer whose input a pull moves: the register's leaf, or the leaf above its clock gate
+proc pull_node {pin} {
   set driver [net_driver [$pin getNet]]
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return {} }
-  set gate [net_driver [[$driver findITerm A] getNet]]
-  if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]] || $gate in $::gates_pulled} { return {} }
-  lappend ::gates_pulled $gate
-  pull_up [$gate findITerm CLK]
+  if {$driver eq ""} { return "" }
+  set master [[$driver getMaster] getName]
+  if {[string match ICG* $master]} { return [pull_node [$driver findITerm CLK]] }
+  if {![string match BUF* $master]} { return "" }
+  set upper [net_driver [[$driver findITerm A] getNet]]
+  if {$upper eq ""} { return "" }
+  if {[string match ICG* [[$upper getMaster] getName]]} { return [pull_node [$upper findITerm CLK]] }
+  if {![string match BUF* [[$upper getMaster] getName]]} { return "" }
+  return $driver
+}
+
+# the gain of a pull is the delay of the buffer that it skips
+proc pull_gain {node} {
+  set upper [net_driver [[$node findITerm A] getNet]]
+  expr {[middle_arrival [$node getName]/A slow] - [middle_arrival [$upper getName]/A slow]}
+}
+
+proc move_up {node} {
+  set input [$node findITerm A]
+  set lower [$input getNet]
+  set target [[[net_driver $lower] findITerm A] getNet]
+  $input disconnect
+  $input connect $target
+  list $node $lower $target
+}
+
+# tree cells above a register's clock pin
+proc clock_path {pin} {
+  set path {}
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver [$pin getNet]]
+    if {$driver eq ""} { break }
+    lappend path [$driver getName]
+    set pin [$driver findITerm A]
+    if {$pin eq "NULL"} { set pin [$driver findITerm CLK] }
+    if {$pin eq "NULL"} { break }
+  }
+  return $path
+}
+
+# a register clocked earlier gives that much setup slack away on the paths into it
+proc data_slack {name} {
+  set worst 1e30
+  foreach pin [get_pins -quiet $name/D] {
+    set slack [get_property $pin slack_max]
+    if {$slack ne "INF" && $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+proc worst_port_register {port_pins} {
+  set mean [mean_clock_arrival clk slow]
+  set worst_offset 0
+  set worst_name ""
+  dict for {name pin} $port_pins {
+    set offset [expr {[middle_arrival $name/CLK slow] - $mean}]
+    if {abs($offset) > abs($worst_offset)} { set worst_offset $offset; set worst_name $name }
+  }
+  format "%+.1f ps (%s)" $worst_offset $worst_name
 }
 
 set port_register_window 25
+set port_setup_reserve 20
 set block [ord::get_db_block]
 set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set port_pins [port_register_pins $block $port_inputs $port_outputs]
@@ -40,34 +96,82 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
   signoff_estimate 0
   extract_for_timing
   set mean [mean_clock_arrival clk slow]
-  set late {}
-  set early [dict create]
+  set offsets [dict create]
+  set paths [dict create]
   set worst_offset 0
   set worst_name ""
   dict for {name pin} $port_pins {
     set offset [expr {[middle_arrival $name/CLK slow] - $mean}]
+    dict set offsets $name $offset
+    dict set paths $name [clock_path $pin]
     if {abs($offset) > abs($worst_offset)} { set worst_offset $offset; set worst_name $name }
-    if {$offset > $port_register_window} {
-      lappend late $pin
-    } elseif {$offset < -$port_register_window} {
-      dict set early [[$pin getNet] getName] $pin
+  }
+  puts "eco: round $round, worst port register [format %+.1f $worst_offset] ps ($worst_name)"
+
+  # pulls, latest first
+  set moves {}
+  set moved {}
+  set lifts {}
+  set kept 0
+  set late 0
+  foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing $offsets] {
+    if {$offset <= $port_register_window} { break }
+    incr late
+    set node [pull_node [dict get $port_pins $name]]
+    if {$node eq "" || [$node getName] in $moved} { continue }
+    set gain [pull_gain $node]
+    set before 0.0
+    set after 0.0
+    set room 1e30
+    set shared 0
+    dict for {other path} $paths {
+      if {[$node getName] ni $path} { continue }
+      if {[llength [lmap cell $path { expr {$cell in $moved ? 1 : [continue]} }]]} { set shared 1 }
+      set value [dict get $offsets $other]
+      set before [expr {max($before, abs($value))}]
+      set after [expr {max($after, abs($value - $gain))}]
+      set room [expr {min($room, [data_slack $other] - $gain)}]
     }
+    if {$shared || $after >= $before || $room < $port_setup_reserve} {
+      # where the whole branch cannot move, a register on a leaf buffer alone takes the leaf's input net
+      set pin [dict get $port_pins $name]
+      set leaf [net_driver [$pin getNet]]
+      if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] && [$leaf getName] ni $moved} {
+        set lift [expr {[middle_arrival $name/CLK slow] - [middle_arrival [$leaf getName]/A slow]}]
+        if {abs($offset - $lift) < abs($offset) && [data_slack $name] - $lift >= $port_setup_reserve} {
+          lappend lifts $pin
+          continue
+        }
+      }
+      incr kept
+      continue
+    }
+    lappend moved [$node getName]
+    lappend moves $node
+  }
+
+  # pushes, on leaves that no pull moves
+  set early [dict create]
+  dict for {name offset} $offsets {
+    if {$offset >= -$port_register_window} { continue }
+    set path [dict get $paths $name]
+    if {[llength [lmap cell $path { expr {$cell in $moved ? 1 : [continue]} }]]} { continue }
+    dict set early [[[dict get $port_pins $name] getNet] getName] [dict get $port_pins $name]
   }
   signoff_estimate 1
-  puts "eco: round $round, worst port register [format %+.1f $worst_offset] ps ($worst_name)"
-  if {![llength $late] && ![dict size $early]} { break }
+  if {![llength $moves] && ![llength $lifts] && ![dict size $early]} { break }
+
   global_route -start_incremental
   set touched {}
-  set pulled {}
-  set ::gates_pulled {}
-  foreach pin $late {
-    set leaf [[$pin getNet] getName]
-    dict unset early $leaf
-    if {$leaf in $pulled} { continue }
-    set changed [pull_up_through_gate $pin]
-    if {![llength $changed]} { continue }
-    lappend touched {*}[lrange $changed 1 end]
-    lappend pulled $leaf
+  foreach node $moves {
+    lappend touched {*}[lrange [move_up $node] 1 end]
+  }
+  foreach pin $lifts {
+    set lower [$pin getNet]
+    set target [[[net_driver $lower] findITerm A] getNet]
+    $pin disconnect
+    $pin connect $target
+    lappend touched $lower $target
   }
   dict for {leaf pin} $early {
     lappend touched {*}[lrange [push_down $block $pin $delay_master $index] 1 end]
@@ -79,8 +183,12 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/eco_clock_drc.rpt
-  puts "eco: round $round, [llength $late] port registers late and [dict size $early] leaves early beyond $port_register_window ps, $index delayed in all, [llength [lsort -unique $touched]] nets routed again"
+  puts "eco: round $round, $late port registers late, [llength $moves] buffers pulled, [llength $lifts] registers lifted to their leaf's input and $kept left out where the worst register below would not come nearer the mean or its data paths would keep under $port_setup_reserve ps of setup slack, [dict size $early] leaves early beyond $port_register_window ps, $index delayed in all, [llength [lsort -unique $touched]] nets routed again"
 }
+signoff_estimate 0
+extract_for_timing
+puts "eco: after the rounds, worst port register [worst_port_register $port_pins]"
+signoff_estimate 1
 
 # last setup, hold and limit misses, repaired on extracted wires and routed again
 repair_routed $eco_setup_margin $hold_margin $build/eco_drc.rpt

@@ -5,7 +5,7 @@ set recover_setup_margin 25
 
 # routed repair
 # rounds of port-register correction on the extracted wires; a gated group moves one buffer level a round
-set port_register_rounds 4
+set port_register_rounds 6
 set eco_setup_margin 5
 
 # threshold voltages after routing
