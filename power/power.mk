@@ -1,24 +1,48 @@
 POWER_DIR ?= build/power
+POWER_RTL_DIR ?= $(POWER_DIR)/rtl
 LAYOUT_DB ?= $(BUILD_DIR)/final.odb
 LAYOUT_SPEF ?= $(BUILD_DIR)/final.spef
+ROUTED_NETLIST ?= $(BUILD_DIR)/final.v
 FAULT_DIR ?= $(BUILD_DIR)/faults
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-ACTIVITY_FILES := power/activity.vlt tb/icg_model.sv models/fakeram_256x64.sv $(RTL_FILES) $(BENCH_FILES) power/activity.sv
-ACTIVITY_SIM := $(POWER_DIR)/obj/monoceros_activity
-ACTIVITY := $(POWER_DIR)/workload.saif $(POWER_DIR)/partial.saif $(POWER_DIR)/idle.saif
+POWER_RUNS := workload partial idle
+
+# routed netlist, with the kit's RVT models
+POWER_CELL_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+GATE_NETLIST := $(POWER_DIR)/netlist.v
+GATE_ACTIVITY_FILES := power/activity.vlt models/fakeram_256x64.sv $(POWER_CELL_MODELS) $(GATE_NETLIST) $(BENCH_FILES) power/activity.sv
+GATE_ACTIVITY_SIM := $(POWER_DIR)/obj/monoceros_activity
+GATE_SAIF := $(POWER_RUNS:%=$(POWER_DIR)/%.saif)
+GATE_ACTIVITY := $(POWER_RUNS:%=$(POWER_DIR)/%.netlist.saif)
+
+# RTL, for the early estimate
+RTL_ACTIVITY_FILES := power/activity.vlt tb/icg_model.sv models/fakeram_256x64.sv $(RTL_FILES) $(BENCH_FILES) power/activity.sv
+RTL_ACTIVITY_SIM := $(POWER_RTL_DIR)/obj/monoceros_activity
+RTL_ACTIVITY := $(POWER_RUNS:%=$(POWER_RTL_DIR)/%.saif)
 
 export POWER_DIR LAYOUT_DB LAYOUT_SPEF THREADS
 
-.PHONY: power gated-flops vt-share utilization utilization-place power-checks
-.PHONY: power-fault gated-flops-fault vt-share-fault utilization-fault power-faults
+.PHONY: power power-rtl gated-flops vt-share utilization utilization-place power-checks
+.PHONY: power-fault power-rtl-fault gated-flops-fault vt-share-fault utilization-fault power-faults
 
-$(ACTIVITY_SIM): $(ACTIVITY_FILES)
+$(GATE_NETLIST): $(ROUTED_NETLIST) tests/gate_netlist.py
 	@mkdir -p $(POWER_DIR)
-	verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore \
-	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
-	  --top-module monoceros_activity --Mdir $(POWER_DIR)/obj -o monoceros_activity \
-	  --build-jobs $(THREADS) --verilate-jobs $(THREADS) $(ACTIVITY_FILES) \
-	  > $(POWER_DIR)/build.log 2>&1 || { tail -n 30 $(POWER_DIR)/build.log; exit 1; }
+	python3 tests/gate_netlist.py $< $@ > $(POWER_DIR)/netlist.log
+	@cat $(POWER_DIR)/netlist.log
+
+# $(1) folder, $(2) sources
+define activity_build
+	@mkdir -p $(1)
+	@start=$$(date +%s); \
+	$(call activity_build_command,$(1)/obj,monoceros_activity,$(2)) > $(1)/build.log 2>&1 || { tail -n 30 $(1)/build.log; exit 1; }; \
+	echo "activity build in $(1): $$(( $$(date +%s) - start )) s"
+endef
+
+$(GATE_ACTIVITY_SIM): $(GATE_ACTIVITY_FILES)
+	$(call activity_build,$(POWER_DIR),$(GATE_ACTIVITY_FILES))
+
+$(RTL_ACTIVITY_SIM): $(RTL_ACTIVITY_FILES)
+	$(call activity_build,$(POWER_RTL_DIR),$(RTL_ACTIVITY_FILES))
 
 # each window is one frame period: from the first beat of the workload's second frame, whose label
 # pass overlaps the next ingest as in steady state, to that of its third, and 14,500 cycles from the
@@ -27,20 +51,43 @@ WINDOW_workload := +open_frame=2 +close_frame=3
 WINDOW_partial := +open_frame=1 +window_cycles=14500
 WINDOW_idle := +quiet_cycles=100 +window_cycles=2000
 
-$(POWER_DIR)/%.saif: $(ACTIVITY_SIM)
-	rm -f $@ $@.window
-	$(ACTIVITY_SIM) +test=$* $(WINDOW_$*) +activity=$@ > $(POWER_DIR)/$*.log 2>&1 || { tail -n 20 $(POWER_DIR)/$*.log; exit 1; }
-	@test -f $@.window || { echo "$*: the activity window never closed"; exit 1; }
-	@grep '^ACTIVITY' $(POWER_DIR)/$*.log
+# $(1) simulation, $(2) folder, $(3) run
+define activity_run
+	@rm -f $(2)/$(3).saif $(2)/$(3).saif.window
+	@start=$$(date +%s); \
+	$(1) +test=$(3) $(WINDOW_$(3)) +activity=$(2)/$(3).saif > $(2)/$(3).log 2>&1 || { tail -n 20 $(2)/$(3).log; exit 1; }; \
+	echo "$(3) in $(2): simulated in $$(( $$(date +%s) - start )) s"
+	@test -f $(2)/$(3).saif.window || { echo "$(3): the activity window never closed"; exit 1; }
+	@grep '^ACTIVITY' $(2)/$(3).log
+endef
 
-# the checks read the routed database unless LAYOUT_DB and LAYOUT_SPEF name another, and
-# LAYOUT_SPEF=estimate takes the parasitics from the placement
-power: $(LAYOUT_DB) $(ACTIVITY)
-	@rm -f $(POWER_DIR)/power.rpt
-	@status=0; $(call pnr_command,power/power.tcl) > $(POWER_DIR)/power.log 2>&1 || status=1; \
-	grep '^power:' $(POWER_DIR)/power.log | grep -v 'default activity on'; \
-	if [ -f $(POWER_DIR)/power.rpt ]; then cat $(POWER_DIR)/power.rpt; else tail -n 30 $(POWER_DIR)/power.log; fi; \
+$(GATE_SAIF): $(POWER_DIR)/%.saif: $(GATE_ACTIVITY_SIM)
+	$(call activity_run,$(GATE_ACTIVITY_SIM),$(POWER_DIR),$*)
+
+$(RTL_ACTIVITY): $(POWER_RTL_DIR)/%.saif: $(RTL_ACTIVITY_SIM)
+	$(call activity_run,$(RTL_ACTIVITY_SIM),$(POWER_RTL_DIR),$*)
+
+# the design's scope alone, over its window
+$(GATE_ACTIVITY): $(POWER_DIR)/%.netlist.saif: $(POWER_DIR)/%.saif power/saif_window.py
+	python3 power/saif_window.py $< $<.window $@ --scope monoceros_activity/tb/dut --top monoceros
+
+# the power figures are judged on the routed netlist's own activity; power-rtl carries the RTL's through the
+# netlist as an early estimate, and reads the routed database unless LAYOUT_DB and LAYOUT_SPEF name another
+# (LAYOUT_SPEF=estimate takes the parasitics from the placement)
+# $(1) activity source, $(2) folder
+define power_run
+	@rm -f $(2)/power.rpt
+	@status=0; POWER_DIR=$(2) ACTIVITY_SOURCE=$(1) $(call pnr_command,power/power.tcl) > $(2)/power.log 2>&1 || status=1; \
+	grep '^power:' $(2)/power.log | grep -v 'default activity on\|not from the simulation'; \
+	if [ -f $(2)/power.rpt ]; then cat $(2)/power.rpt; else tail -n 30 $(2)/power.log; fi; \
 	exit $$status
+endef
+
+power: $(LAYOUT_DB) $(GATE_ACTIVITY)
+	$(call power_run,netlist,$(POWER_DIR))
+
+power-rtl: $(LAYOUT_DB) $(RTL_ACTIVITY)
+	$(call power_run,rtl,$(POWER_RTL_DIR))
 
 gated-flops: $(LAYOUT_DB)
 	$(call pnr_command,power/gated_flops.tcl) > $(BUILD_DIR)/gated_flops.log 2>&1 || { tail -n 30 $(BUILD_DIR)/gated_flops.log; exit 1; }
@@ -63,18 +110,27 @@ utilization-place: place
 power-checks: power gated-flops vt-share utilization
 
 # each check must fail on a bad copy of its input
-power-fault: $(LAYOUT_DB) $(ACTIVITY)
-	python3 tests/cases/idle_gates_open.py $(POWER_DIR) $(FAULT_DIR)/idle_gates_open
-	@if POWER_DIR=$(FAULT_DIR)/idle_gates_open $(call pnr_command,power/power.tcl) > $(FAULT_DIR)/idle_gates_open/power.log 2>&1; then \
-	  echo "power check passed an idle run with every clock gate open"; exit 1; \
+# $(1) activity source, $(2) folder of the bad copy, $(3) what it passed, $(4) pattern of the failure
+define power_fault
+	@if POWER_DIR=$(2) ACTIVITY_SOURCE=$(1) $(call pnr_command,power/power.tcl) > $(2)/power.log 2>&1; then \
+	  echo "power check passed $(3)"; exit 1; \
 	fi
-	@grep '^FAIL idle/workload' $(FAULT_DIR)/idle_gates_open/power.log
-	python3 tests/cases/activity_elsewhere.py $(POWER_DIR) $(FAULT_DIR)/activity_elsewhere
-	@if POWER_DIR=$(FAULT_DIR)/activity_elsewhere $(call pnr_command,power/power.tcl) > $(FAULT_DIR)/activity_elsewhere/power.log 2>&1; then \
-	  echo "power check passed a workload whose activity matches no flop"; exit 1; \
-	fi
-	@grep '^FAIL workload gives activity to' $(FAULT_DIR)/activity_elsewhere/power.log
-	@echo "power check failed on the open clock gates and on the unmatched activity, as it must"
+	@grep '$(4)' $(2)/power.log
+endef
+
+power-fault: $(LAYOUT_DB) $(GATE_ACTIVITY) $(GATE_NETLIST)
+	python3 tests/cases/clock_activity.py gates_open $(GATE_NETLIST) $(POWER_DIR) $(FAULT_DIR)/idle_clocks_open
+	$(call power_fault,netlist,$(FAULT_DIR)/idle_clocks_open,an idle run whose clock gates are all open,^FAIL idle/workload)
+	python3 tests/cases/clock_activity.py unrecorded $(GATE_NETLIST) $(POWER_DIR) $(FAULT_DIR)/clock_unrecorded
+	$(call power_fault,netlist,$(FAULT_DIR)/clock_unrecorded,a workload without the activity of its clock pins,^FAIL workload: .* from the simulation)
+	@echo "power check failed on the open clock gates and on the unrecorded clock pins, as it must"
+
+power-rtl-fault: $(LAYOUT_DB) $(RTL_ACTIVITY)
+	python3 tests/cases/idle_gates_open.py $(POWER_RTL_DIR) $(FAULT_DIR)/idle_gates_open
+	$(call power_fault,rtl,$(FAULT_DIR)/idle_gates_open,an idle run with every clock gate open,^FAIL idle/workload)
+	python3 tests/cases/activity_elsewhere.py $(POWER_RTL_DIR) $(FAULT_DIR)/activity_elsewhere
+	$(call power_fault,rtl,$(FAULT_DIR)/activity_elsewhere,a workload whose activity matches no flop,^FAIL workload gives activity to)
+	@echo "early power estimate failed on the open clock gates and on the unmatched activity, as it must"
 
 gated-flops-fault: $(LAYOUT_DB)
 	@mkdir -p $(FAULT_DIR)

@@ -22,6 +22,16 @@ set limits {partial 0.25 idle 0.15}
 set spef_missing_limit 0.005
 set block [ord::get_db_block]
 
+# activity from the simulation of the routed netlist, or from that of the RTL carried through the netlist
+# as an early estimate
+set activity_source netlist
+if {[info exists ::env(ACTIVITY_SOURCE)]} { set activity_source $::env(ACTIVITY_SOURCE) }
+if {$activity_source ni {netlist rtl}} {
+  puts "FAIL power: unknown activity source $activity_source"
+  exit 1
+}
+set annotation_limit 0.95
+
 # SRAM access power from the limits file
 set limits_file [file join [file dirname [info script]] .. signoff monoceros.limits.toml]
 set input [open $limits_file]
@@ -130,6 +140,8 @@ proc translate {run} {
       error "power: unread line in $source: $line"
     }
     if {$high > $duration} { error "power: $name is high for longer than the window in $source" }
+    # a signal high when the window opens counts one toggle, which one high throughout never made
+    if {$high == $duration && $toggles == 1} { set toggles 0 }
     set name [string map {\\ {}} $name]
     set path [join [lrange $scope 3 end] .]
     set full [expr {$path eq "" ? $name : "$path.$name"}]
@@ -287,6 +299,10 @@ if {$tree_built} {
     [dict size $clock_loads] [expr {$clock_capacitance * 1e12}]]
 }
 puts "power: $database, parasitics [expr {$parasitics eq "estimate" ? "estimated from the placement" : "from $parasitics"}]"
+if {$activity_source eq "netlist" && (!$tree_built || $parasitics eq "estimate")} {
+  puts "FAIL power: the routed netlist's activity needs the routed database, with its clock tree and extracted parasitics"
+  exit 1
+}
 
 # activity origins
 # a pin's activity is read from the simulation, derived from it through the logic or the clocks, or
@@ -307,6 +323,60 @@ proc activity_origins {} {
     }
   }
   list $counts $defaulted
+}
+
+# clock network: every pin on the nets that the clock ports reach through tree buffers, inverters and
+# clock gates, down to the clock pins of flops, latches and SRAMs
+proc clock_network_pins {} {
+  global block kinds
+  set pins [dict create]
+  set pending {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} { lappend pending [$bterm getNet] }
+    }
+  }
+  set visited [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {[dict exists $visited [$net getName]]} { continue }
+    dict set visited [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      dict set pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName] 1
+      if {![$iterm isInputSignal] || [dict get $kinds [[$inst getMaster] getName]] ni {buffer gate}} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          dict set pins [string map {\\ {}} [$inst getName]]/[[$output getMTerm] getName] 1
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+# pins that the simulation gives an activity, of all pins and of the clock network's
+# the timer slows down by orders of magnitude on per-pin activity queries once a second file has been
+# read, so the pins left out are taken from its annotation report instead
+proc simulated_share {clock_pins} {
+  with_output_to_variable text { report_activity_annotation -report_unannotated }
+  if {![regexp {Unannotated pins:\n(.*)$} $text -> listing]} { error "power: no list of unannotated pins" }
+  set counts [dict create pins [llength [get_pins *]] simulated 0 clock_pins [dict size $clock_pins] clock_simulated 0]
+  set missing {}
+  foreach name [split $listing \n] {
+    set name [string map {\\ {}} [string trim $name]]
+    if {[string first / $name] >= 0} { lappend missing $name }
+  }
+  set missing_clock 0
+  foreach name $missing {
+    if {[dict exists $clock_pins $name]} { incr missing_clock }
+  }
+  dict set counts simulated [expr {[dict get $counts pins] - [llength $missing]}]
+  dict set counts clock_simulated [expr {[dict get $counts clock_pins] - $missing_clock}]
+  list $counts [lrange $missing 0 9]
 }
 
 # the simulation must drive every flop, data port, clock gate and SRAM enable, and the default may
@@ -334,48 +404,78 @@ foreach cell [get_cells *] {
   if {[dict exists $logic_masters $master] && [regexp {_ASAP7_75t_(L|R|SL)$} $master -> vt]} { dict lappend vt_cells $vt $cell }
 }
 
-set supply [[[lindex [get_libs] 0] default_operating_conditions] voltage]
+set conditions [[lindex [get_libs] 0] default_operating_conditions]
+set supply [$conditions voltage]
+set temperature [$conditions temperature]
 set core_period [get_property [get_clocks clk] period]
 set access_energy [expr {$macro_mw * 1e-3 * $core_period * 1e-12}]
+set clock_pins [clock_network_pins]
+puts "power: [dict size $clock_pins] pins on the clock network"
 set results [dict create]
 set problems {}
 foreach run $runs {
-  set activity [translate $run]
-  if {[dict get $activity flops] < 0.99 * [dict get $activity flops_total]} {
-    lappend problems "$run gives activity to [dict get $activity flops] of [dict get $activity flops_total] flops, fewer than 99%"
+  if {$activity_source eq "rtl"} {
+    set activity [translate $run]
+    if {[dict get $activity flops] < 0.99 * [dict get $activity flops_total]} {
+      lappend problems "$run gives activity to [dict get $activity flops] of [dict get $activity flops_total] flops, fewer than 99%"
+    }
+  } else {
+    set activity [dict create file $activity_dir/$run.netlist.saif]
   }
+
+  # a pin that one run leaves out must not keep the activity of the run before
+  unset_power_activity -pins [get_pins *] -input_ports [all_inputs]
   read_saif -scope monoceros [dict get $activity file]
   report_activity_annotation
 
-  lassign [activity_origins] origins defaulted
-  set pins [expr {[dict get $origins simulated] + [dict get $origins derived] + [dict get $origins constant] + [dict get $origins default]}]
-  puts [format "power: %s pins %d: %d from the simulation (%.1f%%), %d derived from it (%.1f%%), %d constant, %d on the default activity (%.2f%%)" \
-    $run $pins [dict get $origins simulated] [expr {100.0 * [dict get $origins simulated] / $pins}] \
-    [dict get $origins derived] [expr {100.0 * [dict get $origins derived] / $pins}] \
-    [dict get $origins constant] [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}]]
-  foreach pin $defaulted { puts "power: $run default activity on $pin" }
-  dict set results $run coverage [format "%d of %d pins from the simulation (%.1f%%), %d derived (%.1f%%), %d on the default (%.2f%%)" \
-    [dict get $origins simulated] $pins [expr {100.0 * [dict get $origins simulated] / $pins}] \
-    [dict get $origins derived] [expr {100.0 * [dict get $origins derived] / $pins}] \
-    [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}]]
-  if {[dict get $origins default] > $default_share_limit * $pins} {
-    lappend problems [format "%s leaves %d pins (%.2f%%) on the default activity, limit %.1f%%" \
-      $run [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}] [expr {100.0 * $default_share_limit}]]
-  }
-  set unread {}
-  foreach name $data_ports {
-    if {![dict exists $activity driven $name]} { lappend unread $name }
-  }
-  foreach inst $gates {
-    set name [string map {\\ {}} [$inst getName]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $activity driven $name/[[$iterm getMTerm] getName]]} {
-        lappend unread $name/[[$iterm getMTerm] getName]
+  if {$activity_source eq "netlist"} {
+    lassign [simulated_share $clock_pins] share missing
+    set all_share [expr {double([dict get $share simulated]) / [dict get $share pins]}]
+    set clock_share [expr {double([dict get $share clock_simulated]) / [dict get $share clock_pins]}]
+    set coverage [format "%d of %d pins from the simulation (%.2f%%), %d of %d clock pins (%.2f%%)" \
+      [dict get $share simulated] [dict get $share pins] [expr {100.0 * $all_share}] \
+      [dict get $share clock_simulated] [dict get $share clock_pins] [expr {100.0 * $clock_share}]]
+    puts "power: $run $coverage"
+    foreach pin $missing { puts "power: $run pin not from the simulation: $pin" }
+    dict set results $run coverage $coverage
+    foreach {kind share_value simulated pins} [list pins $all_share [dict get $share simulated] [dict get $share pins] \
+        "clock pins" $clock_share [dict get $share clock_simulated] [dict get $share clock_pins]] {
+      if {$share_value < $annotation_limit} {
+        lappend problems [format "%s: %d of %d %s (%.2f%%) from the simulation, limit %.0f%%" \
+          $run $simulated $pins $kind [expr {100.0 * $share_value}] [expr {100.0 * $annotation_limit}]]
       }
     }
-  }
-  if {[llength $unread]} {
-    lappend problems "$run has no simulated activity for [llength $unread] input ports and clock gate outputs, first [lrange $unread 0 4]"
+  } else {
+    lassign [activity_origins] origins defaulted
+    set pins [expr {[dict get $origins simulated] + [dict get $origins derived] + [dict get $origins constant] + [dict get $origins default]}]
+    puts [format "power: %s pins %d: %d from the simulation (%.1f%%), %d derived from it (%.1f%%), %d constant, %d on the default activity (%.2f%%)" \
+      $run $pins [dict get $origins simulated] [expr {100.0 * [dict get $origins simulated] / $pins}] \
+      [dict get $origins derived] [expr {100.0 * [dict get $origins derived] / $pins}] \
+      [dict get $origins constant] [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}]]
+    foreach pin $defaulted { puts "power: $run default activity on $pin" }
+    dict set results $run coverage [format "%d of %d pins from the simulation (%.1f%%), %d derived (%.1f%%), %d on the default (%.2f%%)" \
+      [dict get $origins simulated] $pins [expr {100.0 * [dict get $origins simulated] / $pins}] \
+      [dict get $origins derived] [expr {100.0 * [dict get $origins derived] / $pins}] \
+      [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}]]
+    if {[dict get $origins default] > $default_share_limit * $pins} {
+      lappend problems [format "%s leaves %d pins (%.2f%%) on the default activity, limit %.1f%%" \
+        $run [dict get $origins default] [expr {100.0 * [dict get $origins default] / $pins}] [expr {100.0 * $default_share_limit}]]
+    }
+    set unread {}
+    foreach name $data_ports {
+      if {![dict exists $activity driven $name]} { lappend unread $name }
+    }
+    foreach inst $gates {
+      set name [string map {\\ {}} [$inst getName]]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![dict exists $activity driven $name/[[$iterm getMTerm] getName]]} {
+          lappend unread $name/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+    if {[llength $unread]} {
+      lappend problems "$run has no simulated activity for [llength $unread] input ports and clock gate outputs, first [lrange $unread 0 4]"
+    }
   }
 
   # SRAM estimate
@@ -463,7 +563,7 @@ foreach run $runs {
   if {[dict exists $limits $run]} {
     set limit [dict get $limits $run]
     set result [expr {$ratio <= $limit ? "PASS" : "FAIL"}]
-    if {$result eq "FAIL"} { lappend failed [format "%s/workload %.1f%% above %.0f%%" $run [expr {100.0 * $ratio}] [expr {100.0 * $limit}]] }
+    if {$result eq "FAIL"} { lappend failed [format "%s/workload %.2f%% above %.0f%%" $run [expr {100.0 * $ratio}] [expr {100.0 * $limit}]] }
   }
   lappend lines [format "%-9s %9.3f %9.3f %9.3f %9.3f %9.3f %7.3f %6s %7s %9.3f" $run \
     [dict get $results $run total] [dict get $results $run internal] [dict get $results $run switching] \
@@ -472,7 +572,12 @@ foreach run $runs {
 }
 lappend lines ""
 set source [expr {$parasitics eq "estimate" ? "parasitics estimated from the placement" : "parasitics from [file tail $parasitics]"}]
-lappend lines [format "Standard-cell power in mW at SS (%.2f V) on %s with %s." $supply [file tail $database] $source]
+lappend lines [format "Standard-cell power in mW at SS (%.2f V, %.0f C) on %s with %s." $supply $temperature [file tail $database] $source]
+if {$activity_source eq "netlist"} {
+  lappend lines "Activity comes from the simulation of the routed netlist with the kit's cell models, over each window."
+} else {
+  lappend lines "Early estimate: activity comes from the RTL simulation and is carried through the netlist by the timer."
+}
 if {$tree_built} {
   lappend lines "Clocks are propagated through the built tree. The clock column is the clock network's cells"
   lappend lines "(tree buffers and clock gates) and is part of the total."
@@ -487,8 +592,13 @@ lappend lines [format "Leakage in mW of LVT, RVT and SLVT cells (%d, %d, %d cell
 foreach run $runs {
   lappend lines [format "  %-9s %7.3f %7.3f %7.3f" $run [dict get $results $run leakage_L] [dict get $results $run leakage_R] [dict get $results $run leakage_SL]]
 }
-lappend lines "Pins take their activity from the simulation (ports, flop outputs, clock gate and SRAM pins) or"
-lappend lines "derive it through the logic and the clocks; the rest fall back on the default input activity."
+if {$activity_source eq "netlist"} {
+  lappend lines [format "At least %.0f%% of all pins, and of the clock network's pins, must take their activity from the" [expr {100.0 * $annotation_limit}]]
+  lappend lines "simulation. The rest are derived through the logic or, on the clock tree's root, from the clock itself."
+} else {
+  lappend lines "Pins take their activity from the simulation (ports, flop outputs, clock gate and SRAM pins) or"
+  lappend lines "derive it through the logic and the clocks; the rest fall back on the default input activity."
+}
 foreach run $runs {
   lappend lines "  $run: [dict get $results $run coverage]"
 }
@@ -516,7 +626,7 @@ lappend lines ""
 foreach run {partial idle} {
   set ratio [expr {[dict get $results $run total] / $full}]
   set limit [dict get $limits $run]
-  lappend lines [format "%s %s/workload standard-cell power %.1f%% (%.3f of %.3f mW), limit %.0f%%" \
+  lappend lines [format "%s %s/workload standard-cell power %.2f%% (%.3f of %.3f mW), limit %.0f%%" \
     [expr {$ratio <= $limit ? "PASS" : "FAIL"}] $run [expr {100.0 * $ratio}] [dict get $results $run total] $full [expr {100.0 * $limit}]]
 }
 foreach problem $problems { lappend lines "FAIL $problem" }
