@@ -77,3 +77,12 @@ names = [
   "htrans[0]",
 ]
 reason = "the spare bits of a detection are ignored, and a zero-wait AHB-Lite slave tells transfers from idle and busy cycles by htrans[1] alone"
+
+# hand-off views, written by make views from the routed database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/monoceros/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/monoceros/views/*.lib"
