@@ -115,6 +115,8 @@ equiv-final: final
 # sign-off checks run in CI
 SIGNOFF_CONFIG := signoff/monoceros.toml
 SIGNOFF_OUT := build/signoff
+# --record renews runs/signoff.csv, and --release judges the release bars as well
+SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS ?= 6
 
@@ -131,7 +133,7 @@ early: place
 .PHONY: signoff
 signoff: final views
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault \
 	  check-views check-views-fault cell-report cell-report-fault paths-report || status=1; \
 	exit $$status
