@@ -133,7 +133,9 @@ early: place
 .PHONY: signoff
 signoff: final views
 	@status=0; \
+	$(MAKE) -j 3 power-activity > $(BUILD_DIR)/power_activity.log 2>&1 & activity=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	wait $$activity || { tail -n 20 $(BUILD_DIR)/power_activity.log; status=1; }; \
 	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault \
 	  check-views check-views-fault cell-report cell-report-fault paths-report || status=1; \
 	exit $$status

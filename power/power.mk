@@ -83,6 +83,10 @@ define power_run
 	exit $$status
 endef
 
+# the three windows' activity alone, which make signoff runs side by side with the sign-off run
+.PHONY: power-activity
+power-activity: $(GATE_ACTIVITY)
+
 power: $(LAYOUT_DB) $(GATE_ACTIVITY)
 	$(call power_run,netlist,$(POWER_DIR))
 
