@@ -22,7 +22,6 @@ signoff_estimate 0
 extract_for_timing
 
 set block [ord::get_db_block]
-set slower {_SL _L _L _R}
 set faster {_R _L _L _SL}
 
 proc twin {master suffixes} {
@@ -95,22 +94,25 @@ set start_setup [worst_setup]
 set start_hold [worst_hold]
 puts "vt: start, setup [format %.1f $start_setup] ps, hold [format %.1f $start_hold] ps"
 
+# SLVT cells first, since each saves about ten times what an LVT cell does; LVT cells then take the slack left
 set swapped 0
-foreach threshold $vt_swap_thresholds {
-  # slacks are read before any cell of the batch changes
-  set chosen {}
-  foreach inst [$block getInsts] {
-    set target [twin [[$inst getMaster] getName] $slower]
-    if {$target eq "" || ![swappable $inst]} { continue }
-    if {[output_slack $inst] < $threshold} { continue }
-    lappend chosen $inst $target
+foreach {step slower} {SLVT {_SL _L} LVT {_L _R}} {
+  foreach threshold $vt_swap_thresholds {
+    # slacks are read before any cell of the batch changes
+    set chosen {}
+    foreach inst [$block getInsts] {
+      set target [twin [[$inst getMaster] getName] $slower]
+      if {$target eq "" || ![swappable $inst]} { continue }
+      if {[output_slack $inst] < $threshold} { continue }
+      lappend chosen $inst $target
+    }
+    set batch [dict create]
+    foreach {inst target} $chosen { dict set batch $inst [swap $inst $target] }
+    set returned [give_back $batch $vt_slack_floor]
+    set kept [expr {[dict size $batch] - $returned}]
+    incr swapped $kept
+    puts "vt: $step above [format %.0f $threshold] ps, [dict size $batch] cells one step slower, $returned given back, setup [format %.1f [worst_setup]] ps"
   }
-  set batch [dict create]
-  foreach {inst target} $chosen { dict set batch $inst [swap $inst $target] }
-  set returned [give_back $batch $vt_slack_floor]
-  set kept [expr {[dict size $batch] - $returned}]
-  incr swapped $kept
-  puts "vt: above [format %.0f $threshold] ps, [dict size $batch] cells one step slower, $returned given back, setup [format %.1f [worst_setup]] ps"
 }
 # a swapped cell that lies beside the worst path still loads it through its input pins, so a worst slack
 # already under the floor may move by a fraction of a picosecond
