@@ -560,8 +560,9 @@ routing, on extracted wires, up to six rounds correct what routing moved. In
 each round a port register more than 25 ps late has the tree buffer above it
 (its leaf, or the leaf above its clock gate) take its input one buffer
 higher, but only where that brings the worst port register below the buffer
-nearer the mean and leaves 20 ps of setup slack on their data paths; where it
-does not, the register alone takes its leaf's input net. The leaf of a port
+nearer the mean and leaves 20 ps of setup slack on their data paths. A
+register is never hung alone on the net above its leaf, whose long stub to the
+trunk would break the clock slew limit. The leaf of a port
 register more than 25 ps early takes one buffer more. Only one buffer of a
 branch moves in a round. Arrivals are taken midway between early and late,
 as the mean is. The target is 30 ps at SS and FF.

@@ -21,6 +21,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # buffer more; the clock nets that changed are routed again
 # a pull moves every register below that buffer, port registers on time among them, so it is made only
 # where it brings the worst of those nearer the mean, and only one buffer of a branch moves in a round
+# a register is never hung alone on the net above its leaf: run r18 did so, and the long stubs to the trunk
+# nets gave clock slews of up to 216 ps against the 60 ps limit
 
 # the buffer whose input a pull moves: the register's leaf, or the leaf above its clock gate
 proc pull_node {pin} {
@@ -111,7 +113,6 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
   # pulls, latest first
   set moves {}
   set moved {}
-  set lifts {}
   set kept 0
   set late 0
   foreach {name offset} [lsort -stride 2 -index 1 -real -decreasing $offsets] {
@@ -133,16 +134,6 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
       set room [expr {min($room, [data_slack $other] - $gain)}]
     }
     if {$shared || $after >= $before || $room < $port_setup_reserve} {
-      # where the whole branch cannot move, a register on a leaf buffer alone takes the leaf's input net
-      set pin [dict get $port_pins $name]
-      set leaf [net_driver [$pin getNet]]
-      if {$leaf ne "" && [string match BUF* [[$leaf getMaster] getName]] && [$leaf getName] ni $moved} {
-        set lift [expr {[middle_arrival $name/CLK slow] - [middle_arrival [$leaf getName]/A slow]}]
-        if {abs($offset - $lift) < abs($offset) && [data_slack $name] - $lift >= $port_setup_reserve} {
-          lappend lifts $pin
-          continue
-        }
-      }
       incr kept
       continue
     }
@@ -159,19 +150,12 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
     dict set early [[[dict get $port_pins $name] getNet] getName] [dict get $port_pins $name]
   }
   signoff_estimate 1
-  if {![llength $moves] && ![llength $lifts] && ![dict size $early]} { break }
+  if {![llength $moves] && ![dict size $early]} { break }
 
   global_route -start_incremental
   set touched {}
   foreach node $moves {
     lappend touched {*}[lrange [move_up $node] 1 end]
-  }
-  foreach pin $lifts {
-    set lower [$pin getNet]
-    set target [[[net_driver $lower] findITerm A] getNet]
-    $pin disconnect
-    $pin connect $target
-    lappend touched $lower $target
   }
   dict for {leaf pin} $early {
     lappend touched {*}[lrange [push_down $block $pin $delay_master $index] 1 end]
@@ -183,7 +167,7 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $build/eco_clock_drc.rpt
-  puts "eco: round $round, $late port registers late, [llength $moves] buffers pulled, [llength $lifts] registers lifted to their leaf's input and $kept left out where the worst register below would not come nearer the mean or its data paths would keep under $port_setup_reserve ps of setup slack, [dict size $early] leaves early beyond $port_register_window ps, $index delayed in all, [llength [lsort -unique $touched]] nets routed again"
+  puts "eco: round $round, $late port registers late, [llength $moves] buffers pulled and $kept left out where the worst register below would not come nearer the mean or its data paths would keep under $port_setup_reserve ps of setup slack, [dict size $early] leaves early beyond $port_register_window ps, $index delayed in all, [llength [lsort -unique $touched]] nets routed again"
 }
 signoff_estimate 0
 extract_for_timing
