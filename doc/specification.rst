@@ -493,6 +493,73 @@ always behind the wrapper ``sram_256x64``, and are simulated by the project's
 model, in which a write replaces the row and a read returns the row as it was
 before the edge.
 
+Size
+----
+
+The plan's estimate was about 85,000 placed cells. With LANES = 8, the
+smallest array that meets the frame-period limit, synthesis gives 83,980
+standard cells beside the sixteen macros, and the routed block holds 106,533
+standard cells and 2,563 tap cells (run r19), which is the block's size. The
+layout adds 22,553 cells, mostly buffers. Scan replacement, routing and the
+threshold-voltage stage change no count.
+
+.. list-table:: Standard cells by stage and cause (run r19)
+   :header-rows: 1
+
+   * - stage
+     - added
+     - removed
+     - cells
+   * - synthesis
+     -
+     -
+     - 83,980
+   * - placement
+     - placer buffering 4,999, ``scan_en`` tree 1,643, rebuilt logic 497,
+       port buffers 450, design repair and tie cells 126, lockup latches 4
+     - 783 synthesized cells
+     - 90,916
+   * - clock trees
+     - hold buffers 5,198, setup buffers 2,719, clock trees 2,034 (``clk``
+       1,948, ``hclk`` 70, SRAM clock taps 16), rebuilt logic 1,868,
+       ``scan_en`` tree 184, lockup latches 6
+     - 1,236 synthesized, 689 placer buffers, 572 ``scan_en`` buffers and
+       72 others
+     - 100,356
+   * - global routing
+     - hold buffers 4,894, design repair and tie cells 158, setup buffers 117
+     - 242 setup buffers, 92 hold buffers, 83 placer buffers and 32 others
+     - 105,076
+   * - ECO
+     - hold buffers 1,212, long-wire buffers 182, design repair 51, setup
+       buffers 12
+     -
+     - 106,533
+
+Hold buffers are the largest addition (11,212 in the routed block). By the
+endpoint that each one feeds they are at SRAM inputs 49, scan inputs (SI
+pins and lockup latches) 2,646, port inputs 540 and other endpoints 7,977, of
+which 206 endpoints take SRAM read data with 2.7 buffers each. Three of
+these classes have a cause in the floorplan, the tree or the chain order,
+whose recovery is later work:
+
+- scan inputs: a chain follows the tree leaf by leaf, but 3,163 of its links
+  join flops under different clock gates, and those links carry 2,500 of the
+  2,646 buffers, while the 18,722 links within one leaf carry 61;
+- SRAM read data: the macros whose clock leads the registers' mean arrival
+  by most (frame bank 3 and history macros 6 and 7, 61 to 79 ps) have the
+  most buffers behind their outputs (158 to 196 each), because a macro
+  clocked that early launches its read data as early into registers on the
+  later register clock, and the lead was planned at 60 ps for the macros'
+  own input hold;
+- port inputs: ``s_axis_tdata`` takes 4.1 buffers an endpoint, because its
+  minimum input delay of zero counts from the mean clock arrival, while the
+  AHB inputs take one.
+
+The placer's own buffering and the ``scan_en`` tree (1,255 buffers for 23,619
+pins) are the other large additions. The cell report (``make cell-report``)
+gives these figures for any built run.
+
 Floorplan
 ---------
 
