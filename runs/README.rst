@@ -121,8 +121,46 @@ gcell edges over their adjusted capacity at global routing.
      - 0 router markers, deck clean
      - 17,290 standard cells
 
+   * - r16
+     - f24d27a on the RTL of a40cf3f
+     - GDS; sign-off placement, electrical, slack, clocks pass
+     - +31.0 (sign-off)
+     - 0
+     - +8.3 (sign-off)
+     - 147 edges, none short of tracks
+     - 0 router markers
+     - 17,194 standard cells
+   * - r17
+     - 2ee15fd
+     - GDS; sign-off clocks fail (port registers 86.0 ps)
+     - +14.6 (sign-off)
+     - 0
+     - +5.5 (sign-off)
+     - 455 edges, none short of tracks
+     - 0 router markers
+     -
+   * - r18
+     - db3505b with the working tree's ECO variants
+     - GDS; sign-off clocks fail (clock slew 215.8 ps); idle power 15.15%
+     - +29.5 (sign-off)
+     - 0
+     - +7.3 (sign-off)
+     - 455 edges, none short of tracks
+     - 0 router markers
+     -
+   * - r19
+     - 13cd361 (views committed as cf6fc3a)
+     - GDS, full sign-off: SIGNOFF PASS
+     - +29.1 (sign-off)
+     - 0
+     - +4.7 (sign-off)
+     - 455 edges, none short of tracks
+     - 0 router markers, deck clean
+     - 17,429 standard cells
+
 Records of the runs that decided something are beside this table.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/monoceros.toml --record``) from its run on r15, and its ``record``
+signoff/monoceros.toml --record``, through ``make signoff
+SIGNOFF_FLAGS=--record``) from its run on r19, and its ``record``
 check compares later runs with it.
