@@ -4,6 +4,7 @@ SDC := constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
 include tools/tools.mk
+include tools/mutants.mk
 
 export BUILD_DIR SDC
 export NETLIST := $(BUILD_DIR)/synth.v

@@ -110,10 +110,14 @@ Open, not in `signoff/pending`:
   `in_flight` stuck at 0 (`sampler.sv:222`), frame memory's bank-2 read
   select (`frame_memory.sv:62`), one bit of the solver multiplier's rounding
   mask (`solver_multiplier.sv:98`, new with the C6 solve) and the table-commit
-  enable (`sequencer.sv:548`). Equivalence proofs of the first three mutated
-  RTLs against the RTL from reset ended without an answer after the
-  checker's budget (exit 2, 1,288 to 1,447 s), so none is proved
-  unobservable, and none has a killing test yet;
+  enable (`sequencer.sv:548`). On the RTL of a40cf3f the table-commit
+  enable is proved invisible at the sequencer's ports from its reset
+  (`make mutant-proofs`, with a caught sequencer mutant refuted by the same
+  job), the bank-2 read select moves only single-cycle `s_axis_tready`
+  drops, which the interface leaves open, and the block-level proofs of the
+  other two ended without an answer (exit 2), so they are not proved; none
+  has a killing test yet, and the rounding-mask bit has not been tried (see
+  `runs/mutant-survivors.rst`);
 - the idle power margin is 0.45 points of the full load.
 
 Known:
