@@ -90,10 +90,18 @@ check-floorplan-fault: place
 
 # the routed database against the sign-off rules that CI holds it to
 ROUTE_WARNINGS := STA-0366|STA-0349|STA-0471|not found
+# structure in one session, slack at SS and at FF in one session each
 check-route: final
-	$(call pnr_command,flow/check_route.tcl) > $(BUILD_DIR)/check_route.log 2>&1 || { grep -E '^(PASS|OPEN|FAIL) |route check|Error' $(BUILD_DIR)/check_route.log; exit 1; }
-	@if grep -E '$(ROUTE_WARNINGS)' $(BUILD_DIR)/check_route.log; then echo "route check: a constraint matches nothing"; exit 1; fi
-	@grep -E '^(PASS|OPEN|FAIL) |route check' $(BUILD_DIR)/check_route.log
+	@status=0; \
+	$(call pnr_command,flow/check_route.tcl) > $(BUILD_DIR)/check_route.log 2>&1 & structure=$$!; \
+	ROUTE_CORNER=SS $(call pnr_command,flow/check_route.tcl) > $(BUILD_DIR)/check_route_ss.log 2>&1 & slow=$$!; \
+	ROUTE_CORNER=FF $(call pnr_command,flow/check_route.tcl) > $(BUILD_DIR)/check_route_ff.log 2>&1 & fast=$$!; \
+	wait $$structure || status=1; wait $$slow || status=1; wait $$fast || status=1; \
+	for log in check_route check_route_ss check_route_ff; do \
+	  grep -E '^(PASS|OPEN|FAIL) |route check|Error' $(BUILD_DIR)/$$log.log || status=1; \
+	  if grep -E '$(ROUTE_WARNINGS)' $(BUILD_DIR)/$$log.log; then echo "route check: a constraint matches nothing"; status=1; fi; \
+	done; \
+	exit $$status
 
 # the check must fail on a routed database with one net's wire removed
 check-route-fault: final

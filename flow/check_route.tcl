@@ -1,8 +1,27 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
 source [file join $flow .. tools layout.tcl]
-source $flow/corners.tcl
+if {[info exists ::env(THREADS)]} { set threads $::env(THREADS) }
 set_thread_count $threads
+
+# the structure is checked with both corners loaded, and slack in a session of one corner each
+# with both loaded, the port budgets' reference latency and the clock-to-output times mix the corners
+set slack_corner ""
+if {[info exists ::env(ROUTE_CORNER)]} { set slack_corner $::env(ROUTE_CORNER) }
+if {$slack_corner ni {"" SS FF}} { error "check_route: corner $slack_corner is neither SS nor FF" }
+if {$slack_corner eq ""} {
+  source $flow/corners.tcl
+} else {
+  set liberty $platform/lib/NLDM
+  foreach vt {L R SL} {
+    foreach group {AO OA SIMPLE} {
+      read_liberty $liberty/asap7sc7p5t_${group}_${vt}VT_${slack_corner}_nldm_211120.lib.gz
+    }
+    read_liberty $liberty/asap7sc7p5t_INVBUF_${vt}VT_${slack_corner}_nldm_220122.lib.gz
+    read_liberty $liberty/asap7sc7p5t_SEQ_${vt}VT_${slack_corner}_nldm_220123.lib
+  }
+  read_liberty $liberty/fakeram_256x64.lib
+}
 
 set database $build/final.odb
 if {[info exists ::env(CHECK_DB)]} { set database $::env(CHECK_DB) }
@@ -38,17 +57,39 @@ proc result {key ok message} {
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-# an input port that drives nothing (the spare detection bits, htrans[0]) is no endpoint to constrain
-with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
-set gaps {}
-foreach line [split $setup_report \n] {
-  set name [string trim $line]
-  if {$name eq "" || [string match Warning:* $name]} { continue }
-  set bterm [$block findBTerm $name]
-  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} { continue }
-  lappend gaps $name
+if {$slack_corner eq ""} {
+  # an input port that drives nothing (the spare detection bits, htrans[0]) is no endpoint to constrain
+  with_output_to_variable setup_report { check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks }
+  set gaps {}
+  foreach line [split $setup_report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} { continue }
+    set bterm [$block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} { continue }
+    lappend gaps $name
+  }
+  result route_constraints [expr {![llength $gaps]}] [expr {[llength $gaps] ? "unconstrained or unclocked: [join $gaps {, }]" : "no unconstrained endpoint, unclocked register or loop but unread inputs"}]
 }
-result route_constraints [expr {![llength $gaps]}] [expr {[llength $gaps] ? "unconstrained or unclocked: [join $gaps {, }]" : "no unconstrained endpoint, unclocked register or loop but unread inputs"}]
+
+# slack on the parasitics of the routed database, in a corner's own session
+# the layout's sign-off estimate stays off here, so the figures are the timer's own, as sign-off reads them
+if {$slack_corner ne ""} {
+  signoff_estimate 0
+  read_spef $parasitics
+  with_output_to_variable setup_text { report_worst_slack -max -digits 3 }
+  with_output_to_variable hold_text { report_worst_slack -min -digits 3 }
+  if {![regexp {worst slack max (-?[0-9.]+)} $setup_text -> setup] || ![regexp {worst slack min (-?[0-9.]+)} $hold_text -> hold]} {
+    error "check_route: no worst slack read at $slack_corner"
+  }
+  result route_setup_slack [expr {$setup >= 0}] "worst setup slack $setup ps at $slack_corner"
+  result route_hold_slack [expr {$hold >= 0}] "worst hold slack $hold ps at $slack_corner"
+  if {$failures} {
+    puts "route check at $slack_corner: $failures failed"
+    exit 1
+  }
+  puts "route check at $slack_corner: passed"
+  exit 0
+}
 
 # macros
 set die [$block getDieArea]
@@ -110,18 +151,6 @@ if {[file exists $drc_report]} {
   close $report_file
 }
 result route_drc [expr {$markers == 0}] "$markers router DRC markers"
-
-# slack at both corners on the parasitics of the routed database
-# the layout's sign-off estimate stays off here, so the figures are the timer's own, as sign-off reads them
-signoff_estimate 0
-read_spef $parasitics
-with_output_to_variable setup_text { report_worst_slack -max -digits 3 }
-with_output_to_variable hold_text { report_worst_slack -min -digits 3 }
-if {![regexp {worst slack max (-?[0-9.]+)} $setup_text -> setup] || ![regexp {worst slack min (-?[0-9.]+)} $hold_text -> hold]} {
-  error "check_route: no worst slack read"
-}
-result route_setup_slack [expr {$setup >= 0}] "worst setup slack $setup ps"
-result route_hold_slack [expr {$hold >= 0}] "worst hold slack $hold ps"
 
 if {$failures} {
   puts "route check: $failures failed"
