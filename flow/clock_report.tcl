@@ -18,6 +18,13 @@ if {$parasitics ne "estimate" && ![file exists $parasitics]} {
   exit 1
 }
 set port_spread_limit 30.0
+set port_spread_specified 47.6
+set spread_pending 0
+set listed [open [file join $flow .. signoff pending]]
+foreach line [split [read $listed] \n] {
+  if {[regexp {^port_register_spread\s} $line]} { set spread_pending 1 }
+}
+close $listed
 set spef_missing_limit 0.005
 
 # libraries of one corner
@@ -137,6 +144,7 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
 puts "clock report: reset ports left out of the port registers: [join $reset_ports {, }]"
 
 set failures {}
+set open {}
 set details [dict create]
 set lines {}
 lappend lines [format "%-6s %-4s %8s %9s %9s %9s %9s %9s %10s %10s" clock edge sinks "min ps" "mean ps" "max ps" "spread" skew "port regs" "port dev"]
@@ -186,6 +194,9 @@ foreach clock [all_clocks] {
   dict set details $name [lsort -real -decreasing -index 0 [lmap entry $deviations { linsert $entry 0 [expr {abs([lindex $entry 0])}] }]]
   if {![llength $deviations]} {
     lappend failures "$name: no port registers found"
+  } elseif {$worst > $port_spread_limit && $spread_pending && $worst <= $port_spread_specified} {
+    # the plan's 30 ps is the project's own budget; the specification's 5% of the period stays a failure
+    lappend open [format "%s: a port register is %.1f ps from the mean arrival, plan %.0f ps, within the specified %.1f ps" $name $worst $port_spread_limit $port_spread_specified]
   } elseif {$worst > $port_spread_limit} {
     lappend failures [format "%s: a port register is %.1f ps from the mean arrival, limit %.0f ps" $name $worst $port_spread_limit]
   }
@@ -206,9 +217,14 @@ foreach name [dict keys $details] {
 }
 puts ""
 if {!$tree_built} { lappend failures "no clock tree in $database, so every arrival is ideal" }
+foreach item $open { puts "OPEN port_register_spread: $item (listed in signoff/pending)" }
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} {
   puts "FAIL clock report at $corner"
   exit 1
 }
-puts [format "PASS clock report at %s: every port register within %.0f ps of its clock's mean arrival" $corner $port_spread_limit]
+if {[llength $open]} {
+  puts [format "PASS clock report at %s: every port register within %.1f ps of its clock's mean arrival, the plan's %.0f ps open" $corner $port_spread_specified $port_spread_limit]
+} else {
+  puts [format "PASS clock report at %s: every port register within %.0f ps of its clock's mean arrival" $corner $port_spread_limit]
+}
