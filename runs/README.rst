@@ -157,6 +157,15 @@ gcell edges over their adjusted capacity at global routing.
      - 455 edges, none short of tracks
      - 0 router markers, deck clean
      - 17,429 standard cells
+   * - r20a
+     - 2889ab3 with the ECO sizing up port registers' leaves (not kept)
+     - threshold-voltage stage, stopped on hold
+     - +1.4 (the ECO's own report)
+     - 0
+     - -74.8 (the ECO's own report)
+     - as r19
+     - 0 router markers
+     -
 
 Records of the runs that decided something are beside this table.
 

@@ -143,3 +143,46 @@ a session of its own, as sign-off and the path report do.
 Not run on r19: the sign-off run with ``--release``, and CI's own run of
 ``make ci`` on the closing commit. The route check and the clock report of
 ``make signoff`` failed on the figures now listed in ``signoff/pending``.
+
+Route check in one corner a session
+-----------------------------------
+
+The route check now times SS and FF in a session each, as sign-off does, and
+checks the structure in a third. On r19's database it reads setup +17.6 ps
+and hold +22.2 ps at SS, setup +225.0 ps and hold +5.2 ps at FF, where the
+two-corner session had read -0.6 ps and -10.1 ps. The two slack rows left the
+pending list.
+
+Run r20a: sized leaves for the output registers
+-----------------------------------------------
+
+``u_sequencer.output_frame`` hangs on three BUFx4 leaves straight off its
+clock gate's output, which take 53 ps at SS and leave the 16 registers 32 ps
+after the mean. In a one-corner session on r19, a BUFx6f on one of the three
+leaves read 16 ps earlier. Run r20a let the ECO size up a leaf wherever no
+pull could move a late port register's branch, judged over the registers
+below it. It sized all three leaves in its second round, but their larger
+inputs loaded the clock gate's output, which arrived 18 ps later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at SS, one corner a session
+     - r19
+     - r20a (ECO database)
+   * - clock gate output at the leaves
+     - 444.8 ps
+     - 463.1 ps
+   * - ``output_frame[2]`` clock pin
+     - 498.2 ps
+     - 501.7 ps
+   * - mean arrival of ``clk``
+     - 433.5 ps
+     - 434.2 ps
+
+The changed rounds also moved other branches, and the ECO's hold repair left
+-74.8 ps on ``u_point_queue.taken`` (an ``m_axis_tready`` path), so the
+threshold-voltage stage stopped at -10.8 ps. The change was not kept, and
+the branch stays 2 ps over the plan in the pending list. A branch of its own
+from an earlier tree level, or the gate's output split over a buffer before
+the leaves, is what would be tried next.
