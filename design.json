@@ -61,7 +61,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 25,
+    "seconds": 30,
     "plusargs": [
       "+test=workload",
       "+test=partial",
@@ -72,7 +72,8 @@
       "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_cdc",
-      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=rounding"
     ]
   },
   "spec": "doc/specification.rst",
