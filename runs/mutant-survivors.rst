@@ -219,3 +219,26 @@ caught up when the sampler waits), so a proof needs either an invariant of the
 block that neither prover found within about 20 minutes, or a module-level
 proof under input assumptions proved on their own. Mutant 7 is visible at the
 ports and stays on the list.
+
+Rounding mask of the solver multiplier
+--------------------------------------
+
+The mutation run on the RTL of 2ee15fd (run r19's sign-off) left a fifth
+survivor, number 22 of the draw: bit 9 of ``below_mask`` inverted in
+``u_solver.g_core[0]``'s multiplier (``solver_multiplier.sv:98``, patch
+``solver_multiplier_below_mask``). Bit 9 of a product then leaves the sticky
+bit above the rounding position and joins it at or below, so only a product
+with a tie, or with bit 9 alone below a half, rounds the other way.
+
+The bench's ``rounding`` run catches it. It sends 64 systems of three
+detections, each twice, so that both solver cores solve each one, and
+compares every result bit-exact with the model. In each system one product
+lies on a tie, on a half with bit 9 as the only lower bit set, or just below
+a half, at rounding positions 12 to 32; the rows were found by a random
+search over the specification's solve (``tb/rounding/``). On the mutant the
+run fails with 57 errors, the first a velocity one LSB off in frame 0. The
+sign-off mutation run of release 1.0 (09c806d), which includes this run,
+caught it: 27 of 30 (one set aside) and 19 of 20 control, with mutants 0, 4,
+7 and 92 still surviving.
+Rounding positions 33 to 35 and the products of the factorization are not
+covered by the run.

@@ -140,9 +140,11 @@ needs a tree that balances the gated branch of ``u_sequencer``'s output
 registers against the rest, and the route check should time each corner in
 a session of its own, as sign-off and the path report do.
 
-Not run on r19: the sign-off run with ``--release``, and CI's own run of
-``make ci`` on the closing commit. The route check and the clock report of
-``make signoff`` failed on the figures now listed in ``signoff/pending``.
+Run r19 is release 1.0 (09c806d). On a fresh clone of that commit, ``make
+signoff SIGNOFF_FLAGS=--record`` ended in SIGNOFF PASS with every project
+check passing, the route check timing one corner a session and the clock
+report reading the port registers' 30 ps plan as open, and ``signoff run
+--release`` on the same build ended in SIGNOFF PASS (30 checks passed).
 
 Route check in one corner a session
 -----------------------------------

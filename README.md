@@ -19,22 +19,43 @@ leaf wiring, and the M7 to M9 power straps drawn faintly. Detections enter
 at the west edge, and the lanes, solver and reweighting accumulator fill the
 middle between the two SRAM groups.
 
+## Release 1.0
+
+Release 1.0 is commit 09c806d. Its layout is run r19: the flow of 13cd361 on
+the RTL of 2ee15fd, whose hand-off views stand in `views/`. Later commits
+change only documents and records.
+
+The release was built and signed off as a new user would, following this
+README with an empty `HOME`:
+
+- `make views` on a fresh clone of 144059d, from an empty build folder, built
+  the whole flow and every view in 28 minutes. Its routed DEF equals run r19's
+  byte for byte.
+- A fresh clone of 09c806d took that build folder. Its `make views` found
+  every stage hash unchanged, since 09c806d changes only the bench, the
+  project's checks and documents, and rebuilt nothing.
+- `make signoff SIGNOFF_FLAGS=--record` in that clone ended in SIGNOFF PASS
+  (29 checks passed; frozen, antenna, levels, faults and record had nothing
+  to judge), and every project check that it runs passed, in 65 minutes.
+  Its record equals `runs/signoff.csv` of run r19.
+- `signoff run signoff/monoceros.toml --release` on the same build ended in
+  SIGNOFF PASS (30 checks passed, the record among them against r19's
+  figures; frozen, antenna, levels and faults had nothing to judge) in 58
+  minutes.
+
+`runs/release-1.0.rst` holds excerpts of both runs' reports.
+
 ## Targets and results
 
-The figures come from run r19: the flow of 13cd361 on the RTL of 2ee15fd,
-whose hand-off views were committed as cf6fc3a. `make signoff
-SIGNOFF_FLAGS=--record` on a clean clone of cf6fc3a ran the whole sign-off,
-which ended in SIGNOFF PASS (29 checks passed, five had nothing to judge), and every project check; `runs/signoff.csv`
-holds its figures. Its build folder kept the stages of the same flow run on
-13cd361, whose inputs are unchanged at cf6fc3a (every stage hash matched).
-Later commits change only documents, the pending list and the records.
-Sign-off's figures are the worst over the `func` and `shift` modes.
+The figures come from the release's sign-off run, and from the project
+checks of the same `make signoff`. Sign-off's figures are the worst over the
+`func` and `shift` modes.
 
-| target | specification | measured (run r19) | source |
+| target | specification | measured (release 1.0, run r19) | source |
 |---|---|---|---|
 | setup at SS, TT, FF | slack >= 0 | func +29.1 / +181.3 / +227.6 ps; shift +4.34 / +4.48 / +4.56 ns | sign-off `slack` |
 | hold at SS, TT, FF | slack >= 0 | +21.8 / +12.0 / +4.7 ps in both modes | sign-off `slack` |
-| port registers from the mean arrival | 5% of the period (47.6 ps); plan 30 ps | 45.2 / 43.1 / 42.6 ps at SS / TT / FF (0 of 504 over 47.6 ps; over the plan's 30 ps) | sign-off `clocks`; `make clock-report` |
+| port registers from the mean arrival | 5% of the period (47.6 ps); plan 30 ps | 45.2 / 43.1 / 42.6 ps at SS / TT / FF by sign-off's mean (0 of 504 over 47.6 ps); 32.0 / 31.8 ps at SS / FF in the clock report, over the plan's 30 ps (open) | sign-off `clocks`; `make clock-report` |
 | routed cells | 106,533 (specification, Size) | 106,533 standard cells and 2,563 taps; 83,980 from synthesis | sign-off `placement`, `make cell-report` |
 | outline | 5:1, at most 44,600 um2, fixed at RTL freeze | die 471.15 x 94.23 um (5.00:1, 44,396 um2), core 466.83 x 89.91 um; utilization 68.5% after routing | sign-off `placement`, `goals` |
 | router DRC, deck DRC, LVS | none | 0 router violations; deck DRC clean (258 rules); LVS 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck) | sign-off `routing`, `drc`, `lvs` |
@@ -47,9 +68,11 @@ Sign-off's figures are the worst over the `func` and `shift` modes.
 | frame period, full load | at most 14,500 cycles | 14,126 | bench `workload` |
 | refinement turnaround | at most 96 cycles | 74 | bench `workload` |
 | coverage | 90% of lines and branches | 99.55% lines, 98.76% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30, one set aside) and 95% (19 of 20) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside) and 95% (19 of 20) | sign-off `mutants` |
 | equivalence | proved | routed and synthesized netlists equal to the RTL | sign-off `equiv`, `rtl`; `make equiv-final` |
-| gate-level bench | passes | 20 of 20 (synthesized and routed netlist, three random starts and all ones) | sign-off `gatesim` |
+| gate-level bench | passes | 22 of 22 (eleven runs on the synthesized and the routed netlist, from three random starts and all ones) | sign-off `gatesim` |
+| route check | slack >= 0 in a session of one corner | setup +17.6 ps and hold +22.2 ps at SS, setup +225.0 ps and hold +5.2 ps at FF | `make check-route` |
+| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | `rebuilt` 3 of 3; worst budget margin 61.6 ps (detection inputs at SS) | sign-off `rebuilt`, `make check-views` |
 
 The power figures come from simulating the routed netlist with the kit's
 cell models over one window of each run: a steady-state frame period of the
@@ -64,37 +87,41 @@ time zero, reset and the first frame's loading included, counts activity
 itself, and adds the placeholder SRAM Liberty's own power plus 3.0 mW to each
 of the sixteen macros whatever their access rate.
 
+Sign-off's `rtl` check notes that 1,645 of its 68,307 compare points rest on
+20,000 random cycles rather than a proof. `make equiv-final` proves the
+routed netlist equal to the RTL from reset, with `scan_en` and `test_mode`
+low, and passed in the release's `make signoff`.
+
 ## Status
 
-Closed at this commit:
+Closed at release 1.0:
 
 - the specification, reference model, RTL and testbench, with the solve's
-  range checks of review case C6: a value outside 32 bits, a right-hand side
-  outside 2^30 or a result outside 16 bits clears the valid flag, and every
-  solve of the `limits` run, up to 255 m/s, lies within the stated accuracy
-  of its exact solution;
+  range checks of review case C6;
 - the outline, frozen at RTL freeze at a 5:1 die, which the floorplan takes
   from its settings and the floorplan check holds the placed design to;
 - the layout at that outline, from floorplan to GDS, and the whole sign-off
   on it in both modes at SS, TT and FF;
-- the hand-off views (`make views`), their check and its fault cases, and
-  the comparison of the committed LEF and Liberty with a fresh build;
+- the hand-off views (`make views`), their check and its fault cases, the
+  comparison of the committed LEF and Liberty with a fresh build, and the
+  integration notes (`doc/integration.rst`);
 - power of the three runs on the routed netlist, the gated-flop, SLVT,
   utilization, clock, cell and path reports, the scan shift and four-state
   reset simulations, each check seen to fail on a bad input;
-- the checks that CI (`make ci`) runs: the floorplan and route checks (with
-  the route check's two slack rows in `signoff/pending`), the early sign-off
-  and the proof of the routed netlist. CI's own run on this flow has not been
-  made before this commit; its last run passed on 8a8adc0.
+- the route check, which now times SS and FF in a session each, as sign-off
+  does; timing both corners in one session had read -0.6 ps setup and
+  -10.1 ps hold on the same layout;
+- the checks that CI (`make ci`) runs. CI's last verdict passed, on
+  0f3e116; the route check's new form ran in the release's `make signoff`.
 
-Open, in `signoff/pending`:
+Open, in `signoff/pending` (the project's own rows, which sign-off does not
+judge):
 
-- the route check reads setup -0.6 ps and hold -10.1 ps on run r19, timing
-  both corners in one session, where sign-off reads +29.1 and +4.7 ps and
-  `make paths-report`, one corner a session, +17.6 and +5.2 ps; the cause of
-  the difference is not proven;
-- the clock report puts one port register 32.0 ps (SS) and 31.8 ps (FF) from
-  the mean arrival, over the plan's 30 ps, within sign-off's 47.6 ps;
+- the clock report puts `u_sequencer.output_frame` 32.0 ps (SS) and 31.8 ps
+  (FF) from the mean arrival, over the plan's 30 ps and within the
+  specification's 47.6 ps. The report reads it as open while the row stands,
+  and still fails anything past 47.6 ps. Run r20a tried larger leaf buffers
+  on that branch and made it later (see `runs/r16-outline-and-solver.rst`);
 - with N = 256, H = 64 and K = 4 the frame takes 4,166 cycles against the
   formula's 3,584, because the frame's fixed terms (the first batch of
   solves, the restarts after each scoring pass, the refinement turnarounds
@@ -102,22 +129,19 @@ Open, in `signoff/pending`:
 
 Open, not in `signoff/pending`:
 
-- release 1.0 is not declared: the sign-off run with `--release` has not
-  been run on this layout, and `make signoff` fails on the route check's
-  and the clock report's rows above;
-- four of the 30 mutants and one of the 20 control mutants survive: the
+- three of the 30 mutants and one of the 20 control mutants survive: the
   reset value of the solver's ready flags (`solver.sv:56`), the sampler's
   `in_flight` stuck at 0 (`sampler.sv:222`), frame memory's bank-2 read
-  select (`frame_memory.sv:62`), one bit of the solver multiplier's rounding
-  mask (`solver_multiplier.sv:98`, new with the C6 solve) and the table-commit
-  enable (`sequencer.sv:548`). On the RTL of a40cf3f the table-commit
-  enable is proved invisible at the sequencer's ports from its reset
-  (`make mutant-proofs`, with a caught sequencer mutant refuted by the same
-  job), the bank-2 read select moves only single-cycle `s_axis_tready`
-  drops, which the interface leaves open, and the block-level proofs of the
-  other two ended without an answer (exit 2), so they are not proved; none
-  has a killing test yet, and the rounding-mask bit has not been tried (see
-  `runs/mutant-survivors.rst`);
+  select (`frame_memory.sv:62`) and the table-commit enable
+  (`sequencer.sv:548`). The table-commit enable is proved invisible at the
+  sequencer's ports from its reset (`make mutant-proofs`), the bank-2 read
+  select moves only single-cycle `s_axis_tready` drops, which the interface
+  leaves open, and the block-level proofs of the other two ended without an
+  answer, so they are not proved (see `runs/mutant-survivors.rst`). The
+  rounding-mask mutant of the solver multiplier (`solver_multiplier.sv:98`)
+  is now caught by the bench's `rounding` run;
+- the `rounding` run reaches rounding positions 12 to 32 of the solve's
+  products, not 33 to 35 nor the products of the factorization;
 - the idle power margin is 0.45 points of the full load.
 
 Known:
@@ -125,9 +149,9 @@ Known:
 - an AHB master must wait two `hclk` cycles after releasing `hresetn`;
 - in RTL simulation the reset synchronizer's test-mode release reaches its
   stages at the next clock edge, in the netlist at once (C7);
-- the layout's own timing reads setup and hold a few picoseconds below
-  sign-off's (r19: -0.6 ps setup and -10.1 ps hold in the route check, which times both corners in one session, against +29.1 and +4.7 ps in sign-off; both rows stand in `signoff/pending`), so the threshold-voltage stage keeps a
-  25 ps setup floor in its own reading;
+- the ECO stage times both corners in one session, and its own report read
+  hold -16.7 ps on run r19 where sign-off reads +4.7 ps, so its hold repair
+  works from a reading worse than sign-off's;
 - 11,212 hold buffers, most at scan links between clock gates, behind the
   earliest-clocked SRAMs and at the detection inputs (see the
   specification's Size section); their recovery is later work.
