@@ -111,8 +111,8 @@ Closed at release 1.0:
 - the route check, which now times SS and FF in a session each, as sign-off
   does; timing both corners in one session had read -0.6 ps setup and
   -10.1 ps hold on the same layout;
-- the checks that CI (`make ci`) runs. CI's last verdict passed, on
-  0f3e116; the route check's new form ran in the release's `make signoff`.
+- the checks that CI (`make ci`) runs: `.ci/run` on a fresh clone of 448e04b,
+  from an empty build folder and with an empty `HOME`, passed in 36 minutes.
 
 Open, in `signoff/pending` (the project's own rows, which sign-off does not
 judge):
