@@ -18,10 +18,15 @@ proc extract_for_timing {} {
   extract_parasitics -for_timing
 }
 
-# repair on extracted wires with routing and extraction after each round
+# repair on extracted wires with routing and extraction after each round; a hold margin of skip leaves
+# hold to a session of the fast corner
 proc repair_routed {setup_margin hold_margin drc_report} {
-  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -route_args [list -output_drc $drc_report]
+  if {$hold_margin eq "skip"} {
+    repair_routed_timing -setup_margin $setup_margin -skip_hold -route_args [list -output_drc $drc_report]
+  } else {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+      -route_args [list -output_drc $drc_report]
+  }
 }
 
 # the router's last markers mended; returns how many are left
