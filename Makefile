@@ -31,7 +31,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan scan pdn place cts grt route eco vt final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv equiv-final
+.PHONY: synth floorplan scan pdn place cts grt hold route eco eco_hold vt final check-route check-route-fault check-floorplan check-floorplan-fault ci-flow equiv equiv-final
 
 synth:
 	$(call stage,synth,$(RTL_FILES) $(SDC) tools/synth.tcl,$(synth_command))
@@ -56,14 +56,20 @@ ROUTE_INPUTS := flow/settings.tcl flow/corners.tcl flow/route_settings.tcl tools
 grt: cts
 	$(call stage,grt,$(BUILD_DIR)/cts.def $(SDC) flow/grt.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/grt.tcl))
 
-route: grt
-	$(call stage,route,$(BUILD_DIR)/grt.def $(SDC) flow/route.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/route.tcl))
+hold: grt
+	$(call stage,hold,$(BUILD_DIR)/grt.def $(SDC) flow/hold.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/hold.tcl))
+
+route: hold
+	$(call stage,route,$(BUILD_DIR)/hold.def $(SDC) flow/route.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/route.tcl))
 
 eco: route
 	$(call stage,eco,$(BUILD_DIR)/route.def $(SDC) flow/eco.tcl flow/scan_chains.tcl flow/clock_tree.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/eco.tcl))
 
-vt: eco
-	$(call stage,vt,$(BUILD_DIR)/eco.def $(SDC) flow/vt_swap.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/vt_swap.tcl))
+eco_hold: eco
+	$(call stage,eco_hold,$(BUILD_DIR)/eco.def $(SDC) flow/eco_hold.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/eco_hold.tcl))
+
+vt: eco_hold
+	$(call stage,vt,$(BUILD_DIR)/eco_hold.def $(SDC) flow/vt_swap.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/vt_swap.tcl))
 
 final: vt
 	$(call stage,final,$(BUILD_DIR)/vt.def $(SDC) flow/final.tcl $(ROUTE_INPUTS),$(call pnr_command,flow/final.tcl))

@@ -4,8 +4,8 @@ import os
 import re
 import sys
 
-STAGES = ["floorplan", "scan", "pdn", "place", "cts", "grt", "route", "eco", "vt", "final"]
-REPAIR_STAGES = ["place", "cts", "grt", "eco"]
+STAGES = ["floorplan", "scan", "pdn", "place", "cts", "grt", "hold", "route", "eco", "eco_hold", "vt", "final"]
+REPAIR_STAGES = ["place", "cts", "grt", "hold", "eco", "eco_hold"]
 UNCHANGED_STAGES = ["scan", "pdn", "route", "vt", "final"]
 
 CAUSES = [
@@ -313,7 +313,7 @@ def classify(name, master, stage, wiring, scan_en_tree, present):
         return "port" if any(inst == "PIN" for inst, _ in loads) else "other"
     if name in scan_en_tree:
         return "scan_en"
-    if numbered(name, "load_slew") or numbered(name, "wire"):
+    if numbered(name, "load_slew") or numbered(name, "wire") or numbered(name, "max_length"):
         return "design"
     # a tie cell split off for one load, or the buffer behind it, takes the load's name and a number
     match = re.fullmatch(r"(.+)_\d+", name)

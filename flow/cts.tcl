@@ -8,7 +8,7 @@ read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-signoff_estimate 1
+signoff_estimate $repair_estimate
 
 source $flow/scan_chains.tcl
 source $flow/clock_tree.tcl
@@ -159,7 +159,6 @@ estimate_parasitics -placement
 write_db $build/cts_tree.odb
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

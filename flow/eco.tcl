@@ -1,6 +1,7 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
 source [file join $flow .. tools layout.tcl]
+set session_corners {slow}
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 source $flow/scan_chains.tcl
@@ -149,7 +150,7 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
     if {[llength [lmap cell $path { expr {$cell in $moved ? 1 : [continue]} }]]} { continue }
     dict set early [[[dict get $port_pins $name] getNet] getName] [dict get $port_pins $name]
   }
-  signoff_estimate 1
+  signoff_estimate $repair_estimate
   if {![llength $moves] && ![dict size $early]} { break }
 
   global_route -start_incremental
@@ -172,10 +173,11 @@ for {set round 0} {$round < $port_register_rounds} {incr round} {
 signoff_estimate 0
 extract_for_timing
 puts "eco: after the rounds, worst port register [worst_port_register $port_pins]"
-signoff_estimate 1
+signoff_estimate $repair_estimate
 
-# last setup, hold and limit misses, repaired on extracted wires and routed again
-repair_routed $eco_setup_margin $hold_margin $build/eco_drc.rpt
+# last setup and limit misses at the slow corner, repaired on extracted wires and routed again; hold follows
+# in a session of the fast corner
+repair_routed $eco_setup_margin skip $build/eco_drc.rpt
 set markers [mend_route_markers]
 puts "eco: $markers router markers left"
 
@@ -186,8 +188,6 @@ extract_for_timing
 set report $build/eco_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1 >> $report
 puts [exec cat $report]

@@ -19,14 +19,12 @@ global_route -congestion_report_file $build/grt_congestion.rpt -verbose
 estimate_parasitics -global_routing
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 
 # leakage
 # cells with slack to spare go back to slower and smaller variants, because the SLVT cells that setup
 # repair chose decide the idle power
 repair_timing -recover_power 100 -setup_margin $recover_setup_margin
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -start_incremental
@@ -40,9 +38,7 @@ estimate_parasitics -global_routing
 set report $build/grt_timing.rpt
 report_worst_slack -max -digits 1 > $report
 report_tns -digits 1 >> $report
-report_worst_slack -min -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_checks -path_delay max -group_path_count 5 -format end -digits 1 >> $report
 report_checks -path_delay max -digits 1 -fields {slew cap fanout} >> $report
-report_checks -path_delay min -corner fast -digits 1 >> $report
 puts [exec cat $report]

@@ -4,7 +4,7 @@ source [file join $flow .. tools layout.tcl]
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 set_thread_count $threads
-read_db $build/grt.odb
+read_db $build/hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 unset_case_analysis [get_ports scan_en]

@@ -3,10 +3,17 @@ set layer_adjustment 0.25
 set route_setup_margin 10
 set recover_setup_margin 25
 
+# hold, repaired once at the fast corner alone on the global routes
+# on run r21 the global routes read hold at the endpoints within 3.3 ps of the extracted wires for 99 in 100,
+# and sign-off read r19 0.5 ps below the extraction
+set hold_stage_margin 5
+set hold_cell_slew 40
+
 # routed repair
 # rounds of port-register correction on the extracted wires; a gated group moves one buffer level a round
 set port_register_rounds 6
 set eco_setup_margin 5
+set eco_hold_margin 1
 
 # threshold voltages after routing
 # setup slack, in ps, above which SLVT cells try their LVT twin, batch by batch, and the slack that they keep

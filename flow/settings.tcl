@@ -35,6 +35,9 @@ set place_density 0.70
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# timing for repair from the clock tree on: 1 has it read as the layout's sign-off estimate, 0 as the timer's own
+set repair_estimate 1
+
 # clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -43,7 +46,6 @@ set clock_max_slew 40
 set clock_estimate_layer M5
 set clock_trunk_layers M6-M7
 set setup_margin 20
-set hold_margin 0
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 60
 set sram_buffer_delay 35

@@ -9,10 +9,11 @@
 set flow [file dirname [info script]]
 source $flow/settings.tcl
 source [file join $flow .. tools layout.tcl]
+set session_corners {slow}
 source $flow/corners.tcl
 source $flow/route_settings.tcl
 set_thread_count $threads
-read_db $build/eco.odb
+read_db $build/eco_hold.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -4,7 +4,7 @@ import os
 import shutil
 import sys
 
-STAGES = ["floorplan", "scan", "pdn", "place", "cts", "grt", "route", "eco", "vt", "final"]
+STAGES = ["floorplan", "scan", "pdn", "place", "cts", "grt", "hold", "route", "eco", "eco_hold", "vt", "final"]
 LOGS = ["cts.log", "clock_report_FF.log"]
 
 

@@ -1,0 +1,50 @@
+set flow [file dirname [info script]]
+source $flow/settings.tcl
+source [file join $flow .. tools layout.tcl]
+set session_corners {fast}
+source $flow/corners.tcl
+source $flow/route_settings.tcl
+set_thread_count $threads
+read_db $build/grt.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+# hold, once, on the global routes at the fast corner alone
+# the timer's own reading is the one that sign-off makes, so the layout's sign-off estimate stays off; the
+# margin covers what the global routes read better than the extracted wires
+signoff_estimate 0
+global_route -congestion_report_file $build/hold_congestion.rpt
+estimate_parasitics -global_routing
+set report $build/hold_timing.rpt
+report_worst_slack -min -digits 1 > $report
+
+# hold cells
+# a hold buffer serves by its delay alone, so repair takes the library's RVT delay cells, which give about
+# three times the delay of the smallest RVT buffer at the fast corner for 1.4 times its area and leak least;
+# the fractional-drive rule of the other stages is for long nets, and these drive one short net
+set_dont_use [get_lib_cells BUF*]
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+
+# a delay cell drives weakly, so it may drive a short net alone: the repair keeps the slews that it makes at
+# the fast corner under hold_cell_slew, about 100 ps at SS for these cells; on run r23 an unbounded one drove
+# a 12.8 fF net with a 293 ps slew at SS and took 330 ps from a late path
+set_max_transition $hold_cell_slew [current_design]
+global_route -start_incremental
+repair_timing -hold -hold_margin $hold_stage_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+write_db $build/hold.odb
+write_def $build/hold.def
+
+estimate_parasitics -global_routing
+report_worst_slack -min -digits 1 >> $report
+report_checks -path_delay min -group_path_count 5 -format end -digits 1 >> $report
+puts [exec cat $report]
