@@ -125,7 +125,7 @@ for {set round 0} {$round < 4} {incr round} {
 
 # scan chains again, now leaf by leaf
 unstitch_chains $block
-stitch_chains $block u_turn_leaves
+stitch_chains $block u_turn_gates gates
 detailed_placement
 
 # trunk on the upper layers with double spacing

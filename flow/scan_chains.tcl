@@ -73,6 +73,97 @@ proc u_turn_leaves {flops} {
   return $order
 }
 
+# the clock gate nearest above a flop, or none for a flop on the ungated tree
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[string match ICG* [[$driver getMaster] getName]]} { return [$driver getName] }
+    set next [$driver findITerm A]
+    if {$next eq "NULL"} { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# chains of the core clock made gate by gate
+# skew between two flops under one gate is that of their leaves, so a chain passes between gates about once
+# a gate, and the hold buffers of the scan links gather there; the gates follow the turn of the chain, and
+# each run of neighbouring gates is taken latest clock first, so that a link between them is launched later
+# than it is captured
+proc gate_groups {flops} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [clock_gate $inst] $inst
+  }
+  set entries {}
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach inst $members {
+      lassign [location $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend entries [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $gate $members]
+  }
+  return $entries
+}
+
+# the fabric clock's flops read no core clock arrival and keep their order by place
+proc group_arrival {members} {
+  if {![info exists ::clock_tree_built]} { return 0 }
+  set inst [lindex $members 0]
+  if {[clock_source [[$inst findITerm CLK] getNet]] ne "clk"} { return 0 }
+  late_arrival [$inst getName]/CLK slow
+}
+
+proc u_turn_gates {flops} {
+  global scan_gate_run
+  if {![llength $flops]} { return {} }
+  set middle [median_y $flops]
+  set outward {}
+  set back {}
+  foreach entry [gate_groups $flops] {
+    lassign $entry x y gate members
+    if {$y < $middle} { lappend outward $entry } else { lappend back $entry }
+  }
+  set order {}
+  foreach {half direction} [list [lsort -integer -index 0 $outward] -increasing [lsort -integer -decreasing -index 0 $back] -decreasing] {
+    for {set first 0} {$first < [llength $half]} {incr first $scan_gate_run} {
+      set run {}
+      foreach entry [lrange $half $first [expr {$first + $scan_gate_run - 1}]] {
+        lappend run [list [group_arrival [lindex $entry 3]] [lindex $entry 3]]
+      }
+      foreach entry [lsort -real -decreasing -index 0 $run] {
+        lappend order {*}[u_turn_leaves_along [lindex $entry 1] $direction]
+      }
+    }
+  }
+  return $order
+}
+
+# a gate's flops leaf by leaf, along the chain's direction
+proc u_turn_leaves_along {flops direction} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set leaves {}
+  dict for {net members} $groups {
+    set sorted [lsort $direction -integer -index 0 [lmap inst $members { list [lindex [location $inst] 0] $inst }]]
+    lappend leaves [list [lindex $sorted 0 0] [lmap entry $sorted { lindex $entry 1 }]]
+  }
+  set order {}
+  foreach entry [lsort $direction -integer -index 0 $leaves] { lappend order {*}[lindex $entry 1] }
+  return $order
+}
+
 # the buffer that drives an output port, or none
 proc port_buffer {net} {
   foreach iterm [$net getITerms] {
@@ -97,8 +188,36 @@ proc port_side_net {net} {
   return $net
 }
 
-# eight chains in bands from south to north, each ordered by the given proc
-proc stitch_chains {block order} {
+# core flops into chains by whole clock gates, bands of gates from south to north, each chain filled to the
+# length it would have in plain bands
+proc gate_bands {core targets} {
+  set groups [lsort -integer -index 1 [gate_groups $core]]
+  set parts {}
+  set part {}
+  set chain 0
+  foreach entry $groups {
+    set members [lmap pair [lsort -integer -index 0 [lmap inst [lindex $entry 3] { list [lindex [location $inst] 1] $inst }]] { lindex $pair 1 }]
+    while {[llength $members]} {
+      set room [expr {[lindex $targets $chain] - [llength $part]}]
+      if {$room <= 0 && $chain < [llength $targets] - 1} {
+        lappend parts $part
+        set part {}
+        incr chain
+        continue
+      }
+      if {$chain == [llength $targets] - 1} { set room [llength $members] }
+      lappend part {*}[lrange $members 0 [expr {$room - 1}]]
+      set members [lrange $members $room end]
+    }
+  }
+  lappend parts $part
+  while {[llength $parts] < [llength $targets]} { lappend parts {} }
+  return $parts
+}
+
+# eight chains in bands from south to north, each ordered by the given proc; with gate bands the core
+# flops go to chains by clock gate
+proc stitch_chains {block order {bands plain}} {
   global scan_chains lockup_cell
   set flops {}
   set domain [dict create]
@@ -115,6 +234,8 @@ proc stitch_chains {block order} {
   set chain_lengths {}
   set lockups 0
 
+  set core_parts {}
+  set fabric_parts {}
   for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set first [expr {$chain * $total / $scan_chains}]
     set last [expr {($chain + 1) * $total / $scan_chains - 1}]
@@ -124,6 +245,17 @@ proc stitch_chains {block order} {
       set inst [lindex $entry 1]
       if {[dict get $domain $inst] eq "clk"} { lappend core $inst } else { lappend fabric $inst }
     }
+    lappend core_parts $core
+    lappend fabric_parts $fabric
+  }
+  if {$bands eq "gates"} {
+    set all_core [concat {*}$core_parts]
+    set core_parts [gate_bands $all_core [lmap part $core_parts { llength $part }]]
+  }
+
+  for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set core [lindex $core_parts $chain]
+    set fabric [lindex $fabric_parts $chain]
     # the fabric flops sit between two halves of the core flops, at the turn near the east edge, so every
     # chain starts and ends on the core clock, which times scan_in and scan_out in both modes
     if {![llength $core]} { error "scan: chain $chain has no flop on the core clock" }

@@ -29,6 +29,7 @@ set scan_buffer BUFx4_ASAP7_75t_L
 set scan_chains 8
 set chain_balance 0.05
 set scan_fanout 32
+set scan_gate_run 4
 
 # placement
 set place_density 0.70
