@@ -34,13 +34,11 @@ build_clock_trees $clock_buffers $clock_root_buffer $clock_max_skew $clock_max_s
 
 # SRAM clock pins onto the register tree
 # each macro gets a buffer of its own beside its clock pin, fed from a net of the ungated tree that
-# arrives early enough for the macro to be clocked sram_clock_lead ahead of the registers around it,
-# because its inputs ask for 50 ps of hold, which would otherwise cost a chain of hold buffers a pin
+# arrives at the macro's own target; the first target leads the registers' mean arrival by sram_clock_lead
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set ::clock_tree_built 1
 set register_mean [mean_clock_arrival clk slow]
-set sram_target [expr {$register_mean - $sram_clock_lead}]
 set taps {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} { continue }
@@ -49,10 +47,9 @@ foreach net [$block getNets] {
   lassign [$driver getLocation] x y
   lappend taps [list $net $x $y [late_arrival [$driver getName]/Y slow]]
 }
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set index 0
-foreach entry $sram_pins {
-  set pin [lindex $entry 0]
+
+proc best_tap {pin target} {
+  global taps sram_buffer_delay sram_tap_cost dbu
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -61,42 +58,90 @@ foreach entry $sram_pins {
   foreach tap $taps {
     lassign $tap net tx ty arrival
     set distance [expr {double(abs($tx - $x) + abs($ty - $y)) / $dbu}]
-    set cost [expr {abs($arrival + $sram_buffer_delay - $sram_target) + $distance * $sram_tap_cost}]
+    set cost [expr {abs($arrival + $sram_buffer_delay - $target) + $distance * $sram_tap_cost}]
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
     }
   }
+  return $best
+}
+
+# a macro still clocked late takes its buffer's input one level further up the tree
+proc raise_late_taps {targets} {
+  global block sram_pins sram_clock_tolerance
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    for {set index 0} {$index < [llength $sram_pins]} {incr index} {
+      set buffer [$block findInst "sram_clock_buffer_$index"]
+      set arrival [late_arrival [[[lindex $sram_pins $index 0] getInst] getName]/clk slow]
+      if {$arrival <= [lindex $targets $index] + $sram_clock_tolerance} { continue }
+      set driver [net_driver [[$buffer findITerm A] getNet]]
+      if {$driver eq "" || ![tree_cell $driver]} { continue }
+      set upper [[$driver findITerm A] getNet]
+      if {$upper eq "NULL" || ![ungated $upper]} { continue }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $upper
+      incr moved
+    }
+    if {!$moved} { break }
+  }
+}
+
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set targets {}
+set index 0
+foreach entry $sram_pins {
+  set pin [lindex $entry 0]
+  set target [expr {$register_mean - $sram_clock_lead}]
+  lappend targets $target
+  set box [$pin getBBox]
   set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $best
+  [$buffer findITerm A] connect [best_tap $pin $target]
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $buffer setPlacementStatus PLACED
   incr index
 }
 detailed_placement
+raise_late_taps $targets
 
-# a macro still clocked late takes its buffer's input one level further up the tree
-for {set round 0} {$round < 4} {incr round} {
-  estimate_parasitics -placement
-  set moved 0
-  for {set index 0} {$index < [llength $sram_pins]} {incr index} {
-    set buffer [$block findInst "sram_clock_buffer_$index"]
-    set arrival [late_arrival [[[lindex $sram_pins $index 0] getInst] getName]/clk slow]
-    if {$arrival <= $sram_target + $sram_clock_tolerance} { continue }
-    set driver [net_driver [[$buffer findITerm A] getNet]]
-    if {$driver eq "" || ![tree_cell $driver]} { continue }
-    set upper [[$driver findITerm A] getNet]
-    if {$upper eq "NULL" || ![ungated $upper]} { continue }
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $upper
-    incr moved
+# each macro's lead from its own hold
+# the lead that a macro needs at a corner is its lead there less the hold slack of its inputs, plus a
+# margin for the repairs to come; the read data leave the macro 196 ps after its clock at the earliest, so
+# they ask for no lead; each macro then takes the larger need of the two corners, at SS, and a tap to match
+estimate_parasitics -placement
+signoff_estimate 0
+set mean_fast [mean_clock_arrival clk fast]
+set retargeted {}
+for {set index 0} {$index < [llength $sram_pins]} {incr index} {
+  set macro [[[lindex $sram_pins $index 0] getInst] getName]
+  set inputs [get_pins -of_objects [get_cells $macro] -filter "direction == input"]
+  set need 0.0
+  foreach {corner mean} [list slow $register_mean fast $mean_fast] {
+    set ends [find_timing_paths -to $inputs -path_delay min -scene $corner -group_path_count 1]
+    if {![llength $ends]} { error "cts: no hold path into $macro at $corner" }
+    set slack [get_property [lindex $ends 0] slack]
+    set lead [expr {$mean - [late_arrival $macro/clk $corner]}]
+    set need [expr {max($need, ($lead - $slack + $sram_hold_margin) * $register_mean / $mean)}]
   }
-  if {!$moved} { break }
+  set target [expr {$register_mean - $need}]
+  lset targets $index $target
+  set buffer [$block findInst "sram_clock_buffer_$index"]
+  set tap [best_tap [lindex $sram_pins $index 0] $target]
+  if {$tap ne [[$buffer findITerm A] getNet]} {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $tap
+  }
+  lappend retargeted [format "%s %.1f" $macro $need]
 }
+signoff_estimate $repair_estimate
+puts "cts: SRAM leads needed at SS, ps: [join $retargeted {, }]"
+raise_late_taps $targets
 estimate_parasitics -placement
 foreach entry $sram_pins {
   set pin [lindex $entry 0]

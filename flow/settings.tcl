@@ -49,6 +49,7 @@ set clock_trunk_layers M6-M7
 set setup_margin 20
 set sram_clock_buffer BUFx8_ASAP7_75t_L
 set sram_clock_lead 60
+set sram_hold_margin 20
 set sram_buffer_delay 35
 set sram_tap_cost 0.5
 set sram_clock_tolerance 15
