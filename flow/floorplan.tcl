@@ -111,6 +111,8 @@ foreach channel_x $channels {
 }
 
 # pins on the west and east edges of the logic band
+# each interface gets its own span of the edge, sized by its share of the edge's pins, and its pins go there
+# as one group in a fixed order from south to north, control bits first and every bus with bit 0 south
 set west {}
 foreach pattern $west_ports {
   foreach port [get_ports $pattern] { lappend west [get_name $port] }
@@ -119,9 +121,57 @@ set east {}
 foreach port [get_ports *] {
   if {[get_name $port] ni $west} { lappend east [get_name $port] }
 }
-set band [format "%.3f-%.3f" $core_ly $mouth_top]
-set_io_pin_constraint -pin_names $west -region left:$band
-set_io_pin_constraint -pin_names $east -region right:$band
+
+# interfaces from south to north
+# the input stream is north on the west edge, because its registers fill the frame memory in that corner
+# on the east edge the points are north under the history memory they come from, the result stream below
+# them, and the AHB slave south beside the lanes and the sequencer that its registers configure
+set interfaces {
+  left {
+    test {test_mode scan_en scan_in* scan_out*}
+    clock_reset {rst_n clk}
+    stream_in {s_axis_tready s_axis_tvalid s_axis_tlast s_axis_tdata*}
+  }
+  right {
+    ahb {hclk hresetn hsel htrans* hwrite hsize* haddr* hready hwdata* hreadyout hresp hrdata*}
+    interrupt {irq}
+    result {res_ready res_valid res_data*}
+    stream_out {m_axis_tready m_axis_tvalid m_axis_tlast m_axis_tdata*}
+  }
+}
+set span_gap 1.0
+# a span is sized as if it had at least this many pins, so a lone pin still has room to move
+set least_share 8
+foreach {edge groups} $interfaces {
+  set edge_ports [expr {$edge eq "left" ? $west : $east}]
+  set members {}
+  set shares 0
+  foreach {name patterns} $groups {
+    set ordered {}
+    foreach pattern $patterns {
+      lappend ordered {*}[lsort -dictionary [lmap port [get_ports $pattern] { get_name $port }]]
+    }
+    foreach port $ordered {
+      if {$port ni $edge_ports} { error "floorplan: $port of interface $name is not on the $edge edge" }
+    }
+    dict set members $name $ordered
+    incr shares [expr {max([llength $ordered], $least_share)}]
+  }
+  set grouped [concat {*}[dict values $members]]
+  foreach port $edge_ports {
+    if {$port ni $grouped} { error "floorplan: $port on the $edge edge belongs to no interface" }
+  }
+
+  set free [expr {$mouth_top - $core_ly - $span_gap * ([dict size $members] - 1)}]
+  set bottom $core_ly
+  dict for {name ordered} $members {
+    set top [expr {$bottom + $free * max([llength $ordered], $least_share) / $shares}]
+    set region [format "%s:%.3f-%.3f" $edge $bottom $top]
+    puts "floorplan: $name, [llength $ordered] pins on $region"
+    set_io_pin_constraint -pin_names $ordered -region $region -group -order
+    set bottom [expr {$top + $span_gap}]
+  }
+}
 place_pins -hor_layers $pin_layers -ver_layers M5 -exclude top:* -exclude bottom:* \
   -exclude left:[format "%.3f" $mouth_top]-$die_uy -exclude right:[format "%.3f" $mouth_top]-$die_uy
 
