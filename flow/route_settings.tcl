@@ -19,6 +19,7 @@ set eco_hold_margin 1
 # setup slack, in ps, above which SLVT cells try their LVT twin, batch by batch, and the slack that they keep
 set vt_swap_thresholds {300 200 140 100 70 50 35}
 set vt_slack_floor 25
+set vt_swap_parts 4
 # the libraries' max_transition, in ps, and the share of it from which a driver takes its faster twin
 set slew_limit 320
 set vt_slew_share 0.9

@@ -37,6 +37,8 @@ proc twin {master suffixes} {
 }
 
 # cells of the clock network, clock gates, ties and fill keep their voltage
+# a register's own clock pin does not make it part of the network: the twins' clock pins differ by a few
+# hundredths of a femtofarad, and release 1.0 left 1,175 SLVT registers that leaked 9% of the idle power
 proc swappable {inst} {
   set master [[$inst getMaster] getName]
   if {![string match *_ASAP7_75t_* $master]} { return 0 }
@@ -44,7 +46,9 @@ proc swappable {inst} {
   if {[$inst isDoNotTouch]} { return 0 }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 0 }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { continue }
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF|DLL)} $master]} { continue }
+    return 0
   }
   return 1
 }
@@ -52,9 +56,11 @@ proc swappable {inst} {
 proc worst_setup {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
 proc worst_hold {} { sta::time_sta_ui [sta::worst_slack_cmd min] }
 
-proc output_slack {inst} {
+# the worst slack through a cell's outputs and, for a register, at its data inputs
+proc cell_slack {inst} {
   set worst 1e30
-  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+  foreach pin [get_pins -quiet -of_objects [get_cells [$inst getName]]] {
+    if {[regexp {/CLK$} [get_full_name $pin]]} { continue }
     set slack [get_property $pin slack_max]
     if {$slack ne "INF" && $slack < $worst} { set worst $slack }
   }
@@ -68,25 +74,42 @@ proc swap {inst master} {
   return $old
 }
 
-# the late paths below the floor give back the cells of this batch that lie on them
-proc give_back {batch floor} {
+# the late paths below the floor give back the cells of this batch that lie on them, and then those that
+# load their nets, whose input pins the slower twin may have made heavier; a batch that still leaves the
+# worst slack under the limit gives back the rest a tenth at a time, the cells chosen with the least slack first
+proc give_back {batch floor limit slacks} {
   set returned 0
-  for {set round 0} {$round < 20 && [worst_setup] < $floor} {incr round} {
-    set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1]
-    set found 0
-    foreach end $ends {
-      foreach pin [[$end path] pins] {
-        set cell [get_cells -quiet -of_objects $pin]
-        if {![llength $cell]} { continue }
-        set inst [[ord::get_db_block] findInst [get_full_name $cell]]
-        if {$inst eq "NULL" || ![dict exists $batch $inst]} { continue }
-        swap $inst [dict get $batch $inst]
-        dict unset batch $inst
-        incr returned
-        incr found
+  foreach reach {path loads} {
+    for {set round 0} {$round < 20 && [worst_setup] < $floor} {incr round} {
+      set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1]
+      set found 0
+      foreach end $ends {
+        set pins [[$end path] pins]
+        if {$reach eq "loads"} {
+          set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins]]
+        }
+        foreach pin $pins {
+          set cell [get_cells -quiet -of_objects $pin]
+          if {![llength $cell]} { continue }
+          set inst [[ord::get_db_block] findInst [get_full_name $cell]]
+          if {$inst eq "NULL" || ![dict exists $batch $inst]} { continue }
+          swap $inst [dict get $batch $inst]
+          dict unset batch $inst
+          incr returned
+          incr found
+        }
       }
+      if {!$found} { break }
     }
-    if {!$found} { break }
+  }
+  set rest [lsort -real -index 1 [lmap inst [dict keys $batch] { list $inst [dict get $slacks $inst] }]]
+  set step [expr {max(1, [llength $rest] / 10)}]
+  for {set first 0} {$first < [llength $rest] && [worst_setup] < $limit} {incr first $step} {
+    foreach entry [lrange $rest $first [expr {$first + $step - 1}]] {
+      set inst [lindex $entry 0]
+      swap $inst [dict get $batch $inst]
+      incr returned
+    }
   }
   return $returned
 }
@@ -95,29 +118,49 @@ set start_setup [worst_setup]
 set start_hold [worst_hold]
 puts "vt: start, setup [format %.1f $start_setup] ps, hold [format %.1f $start_hold] ps"
 
+# the swaps may take the worst slack down to the floor, or to where it starts if that is lower, less a tenth
+# of a picosecond: a swapped cell beside a path still changes the slews on it by that much
+set limit [expr {min($vt_slack_floor, $start_setup) - 0.1}]
+
 # SLVT cells first, since each saves about ten times what an LVT cell does; LVT cells then take the slack left
+# a threshold's cells go in vt_swap_parts interleaved parts, each chosen on the slacks that the parts before it
+# left, so that a path takes only some of its cells at a time; taken all at once, the cells of a path with
+# 100 ps to spare overran it together and were all given back
 set swapped 0
 foreach {step slower} {SLVT {_SL _L} LVT {_L _R}} {
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set target [twin [[$inst getMaster] getName] $slower]
+    if {$target eq "" || ![swappable $inst]} { continue }
+    lappend candidates $inst $target
+  }
   foreach threshold $vt_swap_thresholds {
-    # slacks are read before any cell of the batch changes
-    set chosen {}
-    foreach inst [$block getInsts] {
-      set target [twin [[$inst getMaster] getName] $slower]
-      if {$target eq "" || ![swappable $inst]} { continue }
-      if {[output_slack $inst] < $threshold} { continue }
-      lappend chosen $inst $target
+    set chosen_all 0
+    set returned_all 0
+    for {set part 0} {$part < $vt_swap_parts} {incr part} {
+      # slacks are read before any cell of the part changes
+      set chosen {}
+      set slacks [dict create]
+      set index 0
+      foreach {inst target} $candidates {
+        if {[incr index] % $vt_swap_parts != $part} { continue }
+        if {[[$inst getMaster] getName] eq $target} { continue }
+        set slack [cell_slack $inst]
+        if {$slack < $threshold} { continue }
+        lappend chosen $inst $target
+        dict set slacks $inst $slack
+      }
+      set batch [dict create]
+      foreach {inst target} $chosen { dict set batch $inst [swap $inst $target] }
+      set returned [give_back $batch $vt_slack_floor $limit $slacks]
+      incr chosen_all [dict size $batch]
+      incr returned_all $returned
     }
-    set batch [dict create]
-    foreach {inst target} $chosen { dict set batch $inst [swap $inst $target] }
-    set returned [give_back $batch $vt_slack_floor]
-    set kept [expr {[dict size $batch] - $returned}]
-    incr swapped $kept
-    puts "vt: $step above [format %.0f $threshold] ps, [dict size $batch] cells one step slower, $returned given back, setup [format %.1f [worst_setup]] ps"
+    incr swapped [expr {$chosen_all - $returned_all}]
+    puts "vt: $step above [format %.0f $threshold] ps, $chosen_all cells one step slower, $returned_all given back, setup [format %.1f [worst_setup]] ps"
   }
 }
-# a swapped cell that lies beside the worst path still loads it through its input pins, so a worst slack
-# already under the floor may move by a fraction of a picosecond
-if {[worst_setup] < $vt_slack_floor && [worst_setup] < $start_setup - 0.5} {
+if {[worst_setup] < $limit} {
   puts "Error: vt: setup slack [format %.1f [worst_setup]] ps is under the floor of $vt_slack_floor ps"
   exit 1
 }
