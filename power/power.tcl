@@ -411,6 +411,7 @@ set core_period [get_property [get_clocks clk] period]
 set access_energy [expr {$macro_mw * 1e-3 * $core_period * 1e-12}]
 set clock_pins [clock_network_pins]
 puts "power: [dict size $clock_pins] pins on the clock network"
+if {$tree_built} { source [file join [file dirname [info script]] breakdown.tcl] }
 set results [dict create]
 set problems {}
 foreach run $runs {
@@ -544,6 +545,13 @@ foreach run $runs {
     dict set results $run total [expr {[dict get $results $run total] + 1000.0 * $clock_power}]
   }
   dict set results $run macro [expr {1000.0 * [dict get $power Macro total]}]
+
+  if {$tree_built} {
+    lassign [power_breakdown $run [dict get $activity file] [dict get $results $run total]] breakdown problem
+    puts [join $breakdown \n]
+    dict set results $run breakdown $breakdown
+    if {$problem ne ""} { lappend problems $problem }
+  }
 }
 
 # table
@@ -622,6 +630,18 @@ foreach macro $macros {
 }
 lappend lines [format "%-44s %13.3f %13.3f %13.3f" "total" {*}[lmap run $runs { expr {1000.0 * [dict get $results $run sram_total]} }]]
 lappend lines [format "%-44s %13.3f %13.3f %13.3f" "SRAM Liberty (placeholder)" {*}[lmap run $runs { dict get $results $run macro }]]
+lappend lines ""
+if {$tree_built} {
+  lappend lines "In each window's breakdown, the clock pins of flops and clock gates take the internal power left once"
+  lappend lines "every other pin of the cell is held at its duty. A clock gate's output, enable and gated net count in"
+  lappend lines "its gated branch, and a repeater in the branch that it drives."
+  foreach run $runs {
+    lappend lines ""
+    lappend lines {*}[dict get $results $run breakdown]
+  }
+} else {
+  lappend lines "No breakdown: without a clock tree the clock power is an estimate outside the cells."
+}
 lappend lines ""
 foreach run {partial idle} {
   set ratio [expr {[dict get $results $run total] / $full}]
