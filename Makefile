@@ -245,6 +245,15 @@ clock-report-fault: $(LAYOUT_DB)
 	grep "^FAIL $$clock: a port register is" $(FAULT_DIR)/clock_report.log
 	@echo "clock report failed on the late port register, as it must"
 
+# hold buffers by the clock branches of their paths, the slack they leave, and the clock arrivals by branch,
+# at FF and SS, for the run records; it runs no stage
+.PHONY: hold-report
+hold-report:
+	@status=0; for corner in FF SS; do \
+	  HOLD_CORNER=$$corner HOLD_PATHS=1 $(call pnr_command,flow/hold_report.tcl) > $(BUILD_DIR)/hold_report_$$corner.log 2>&1 || { tail -n 20 $(BUILD_DIR)/hold_report_$$corner.log; status=1; }; \
+	  sed -n '/^hold report:/,$$p' $(BUILD_DIR)/hold_report_$$corner.log; \
+	done; exit $$status
+
 # cells of each stage by cause and the hold buffers by endpoint, from the stage DEFs of a run that has been
 # built; it runs no stage, and fails on a missing DEF
 CELL_REPORT_DIR ?= $(BUILD_DIR)/cell_report
