@@ -140,12 +140,13 @@ set interfaces {
   }
 }
 set span_gap 1.0
+set centred_interface clock_reset
+set centred_span 2.0
 # a span is sized as if it had at least this many pins, so a lone pin still has room to move
 set least_share 8
 foreach {edge groups} $interfaces {
   set edge_ports [expr {$edge eq "left" ? $west : $east}]
   set members {}
-  set shares 0
   foreach {name patterns} $groups {
     set ordered {}
     foreach pattern $patterns {
@@ -155,21 +156,40 @@ foreach {edge groups} $interfaces {
       if {$port ni $edge_ports} { error "floorplan: $port of interface $name is not on the $edge edge" }
     }
     dict set members $name $ordered
-    incr shares [expr {max([llength $ordered], $least_share)}]
   }
   set grouped [concat {*}[dict values $members]]
   foreach port $edge_ports {
     if {$port ni $grouped} { error "floorplan: $port on the $edge edge belongs to no interface" }
   }
 
-  set free [expr {$mouth_top - $core_ly - $span_gap * ([dict size $members] - 1)}]
-  set bottom $core_ly
-  dict for {name ordered} $members {
-    set top [expr {$bottom + $free * max([llength $ordered], $least_share) / $shares}]
-    set region [format "%s:%.3f-%.3f" $edge $bottom $top]
-    puts "floorplan: $name, [llength $ordered] pins on $region"
-    set_io_pin_constraint -pin_names $ordered -region $region -group -order
-    set bottom [expr {$top + $span_gap}]
+  # the clock enters at the middle of the band, where its trunk starts, and the interfaces listed before it
+  # share the band below, those after it the band above; the trunk switches while the block idles, and it took
+  # 203 buffers with clk near the south end (run r29) against 122 at the middle (run r30)
+  set names [dict keys $members]
+  set at [lsearch $names $centred_interface]
+  if {$at < 0} {
+    set segments [list $names $core_ly $mouth_top]
+  } else {
+    set middle [expr {($core_ly + $mouth_top) / 2}]
+    set low [expr {$middle - $centred_span / 2}]
+    set high [expr {$middle + $centred_span / 2}]
+    set segments [list [lrange $names 0 [expr {$at - 1}]] $core_ly [expr {$low - $span_gap}] \
+      [list $centred_interface] $low $high [lrange $names [expr {$at + 1}] end] [expr {$high + $span_gap}] $mouth_top]
+  }
+  foreach {segment lower upper} $segments {
+    if {![llength $segment]} { continue }
+    set shares 0
+    foreach name $segment { incr shares [expr {max([llength [dict get $members $name]], $least_share)}] }
+    set free [expr {$upper - $lower - $span_gap * ([llength $segment] - 1)}]
+    set bottom $lower
+    foreach name $segment {
+      set ordered [dict get $members $name]
+      set top [expr {$bottom + $free * max([llength $ordered], $least_share) / $shares}]
+      set region [format "%s:%.3f-%.3f" $edge $bottom $top]
+      puts "floorplan: $name, [llength $ordered] pins on $region"
+      set_io_pin_constraint -pin_names $ordered -region $region -group -order
+      set bottom [expr {$top + $span_gap}]
+    }
   }
 }
 place_pins -hor_layers $pin_layers -ver_layers M5 -exclude top:* -exclude bottom:* \
