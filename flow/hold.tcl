@@ -20,6 +20,30 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # margin covers what the global routes read better than the extracted wires
 signoff_estimate 0
 global_route -congestion_report_file $build/hold_congestion.rpt
+
+# earlier hold buffers out
+# the tree stage's setup repair pads hold on its own, under the estimate, so its buffers come out and this
+# stage repairs what the fast corner needs
+set block [ord::get_db_block]
+global_route -start_incremental
+set removed 0
+foreach inst [$block getInsts] {
+  if {![regexp {^hold[0-9]+$} [$inst getName]] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} { continue }
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm Y] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [llength [$output getBTerms]]} { continue }
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  foreach iterm $loads { $iterm disconnect }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  foreach iterm $loads { $iterm connect $input }
+  incr removed
+}
+global_route -end_incremental
+puts "hold: $removed hold buffers of earlier stages removed"
 estimate_parasitics -global_routing
 set report $build/hold_timing.rpt
 report_worst_slack -min -digits 1 > $report
