@@ -245,6 +245,14 @@ clock-report-fault: $(LAYOUT_DB)
 	grep "^FAIL $$clock: a port register is" $(FAULT_DIR)/clock_report.log
 	@echo "clock report failed on the late port register, as it must"
 
+# worst setup and hold slack of each interface's port paths, at SS and FF, for the run records
+.PHONY: port-report
+port-report:
+	@status=0; for corner in SS FF; do \
+	  PORT_CORNER=$$corner $(call pnr_command,flow/port_report.tcl) > $(BUILD_DIR)/port_report_$$corner.log 2>&1 || { tail -n 20 $(BUILD_DIR)/port_report_$$corner.log; status=1; }; \
+	  sed -n '/^port report:/,$$p' $(BUILD_DIR)/port_report_$$corner.log; \
+	done; exit $$status
+
 # hold buffers by the clock branches of their paths, the slack they leave, and the clock arrivals by branch,
 # at FF and SS, for the run records; it runs no stage
 .PHONY: hold-report
