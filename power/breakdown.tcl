@@ -79,7 +79,7 @@ proc classify_cells {} {
           if {[regexp {^(clkbuf_|sram_clock_buffer_|port_clock_delay_)} [string map {\\ {}} $name]] ||
               ($output_net ne "" && ([$output_net getSigType] eq "CLOCK" || [dict exists $clock_branches [$output_net getName]]))} {
             set class clock_buffer
-          } elseif {[string match BUF* $master_name] && [regexp {^hold[0-9]+$} [string map {\\ {}} $name]]} {
+          } elseif {[regexp {^(BUF|HB)} $master_name] && [regexp {^hold[0-9]+$} [string map {\\ {}} $name]]} {
             set class hold_buffer
           } else {
             set class buffer
