@@ -498,12 +498,12 @@ Size
 
 The plan's estimate was about 85,000 placed cells. With LANES = 8, the
 smallest array that meets the frame-period limit, synthesis gives 83,980
-standard cells beside the sixteen macros, and the routed block holds 106,533
-standard cells and 2,563 tap cells (run r19), which is the block's size. The
-layout adds 22,553 cells, mostly buffers. Scan replacement, routing and the
+standard cells beside the sixteen macros, and the routed block holds 96,929
+standard cells and 2,563 tap cells (run r30), which is the block's size. The
+layout adds 12,949 cells, mostly buffers. Scan replacement, routing and the
 threshold-voltage stage change no count.
 
-.. list-table:: Standard cells by stage and cause (run r19)
+.. list-table:: Standard cells by stage and cause (run r30)
    :header-rows: 1
 
    * - stage
@@ -515,50 +515,43 @@ threshold-voltage stage change no count.
      -
      - 83,980
    * - placement
-     - placer buffering 4,999, ``scan_en`` tree 1,643, rebuilt logic 497,
-       port buffers 450, design repair and tie cells 126, lockup latches 4
-     - 783 synthesized cells
-     - 90,916
+     - placer buffering 5,077, ``scan_en`` tree 1,588, port buffers 455,
+       rebuilt logic 183, design repair and tie cells 147, lockup latches 6
+     - 637 synthesized cells
+     - 90,799
    * - clock trees
-     - hold buffers 5,198, setup buffers 2,719, clock trees 2,034 (``clk``
-       1,948, ``hclk`` 70, SRAM clock taps 16), rebuilt logic 1,868,
-       ``scan_en`` tree 184, lockup latches 6
-     - 1,236 synthesized, 689 placer buffers, 572 ``scan_en`` buffers and
-       72 others
-     - 100,356
+     - setup buffers 2,776, clock trees 1,962 (``clk`` 1,864, ``hclk`` 82,
+       SRAM clock taps 16), rebuilt logic 1,582, hold buffers of the setup
+       repair 840, ``scan_en`` tree 69
+     - 1,141 synthesized, 547 placer buffers, 414 ``scan_en`` buffers and 49
+       others
+     - 95,877
    * - global routing
-     - hold buffers 4,894, design repair and tie cells 158, setup buffers 117
-     - 242 setup buffers, 92 hold buffers, 83 placer buffers and 32 others
-     - 105,076
-   * - ECO
-     - hold buffers 1,212, long-wire buffers 182, design repair 51, setup
-       buffers 12
+     - hold buffers of the setup repair 71, design repair and tie cells 58
      -
-     - 106,533
+     - 96,006
+   * - hold
+     - hold buffers 1,330
+     - the 911 hold buffers of earlier stages
+     - 96,425
+   * - ECO
+     - long-wire and slew buffers 470, then hold buffers 34
+     -
+     - 96,929
 
-Hold buffers are the largest addition (11,212 in the routed block). By the
-endpoint that each one feeds they are at SRAM inputs 49, scan inputs (SI
-pins and lockup latches) 2,646, port inputs 540 and other endpoints 7,977, of
-which 206 endpoints take SRAM read data with 2.7 buffers each. Three of
-these classes have a cause in the floorplan, the tree or the chain order,
-whose recovery is later work:
-
-- scan inputs: a chain follows the tree leaf by leaf, but 3,163 of its links
-  join flops under different clock gates, and those links carry 2,500 of the
-  2,646 buffers, while the 18,722 links within one leaf carry 61;
-- SRAM read data: the macros whose clock leads the registers' mean arrival
-  by most (frame bank 3 and history macros 6 and 7, 61 to 79 ps) have the
-  most buffers behind their outputs (158 to 196 each), because a macro
-  clocked that early launches its read data as early into registers on the
-  later register clock, and the lead was planned at 60 ps for the macros'
-  own input hold;
-- port inputs: ``s_axis_tdata`` takes 4.1 buffers an endpoint, because its
-  minimum input delay of zero counts from the mean clock arrival, while the
-  AHB inputs take one.
-
-The placer's own buffering and the ``scan_en`` tree (1,255 buffers for 23,619
-pins) are the other large additions. The cell report (``make cell-report``)
-gives these figures for any built run.
+The routed block holds 1,364 hold buffers. By the endpoint that each one
+feeds they are at SRAM inputs 1, scan inputs (SI pins and lockup latches)
+228, port inputs 117 and other endpoints 1,018. Hold is repaired once, after
+global routing, at FF on the timer's own reading, and the scan chains pass
+between clock gates about once a gate (1,370 links between gates against
+19,797 within one leaf, which carry none). The stream inputs take 1.1
+buffers an endpoint, because their minimum input delay of zero counts from
+the mean clock arrival. Of the other endpoints, 493 buffers sit between
+registers under three clock gates, which the repair pads where hold is met
+narrowly. The placer's own buffering and the ``scan_en`` tree (1,243 buffers
+for 23,619 pins) are the other large additions. The cell report (``make
+cell-report``) and the hold report (``make hold-report``) give these figures
+for any built run.
 
 Floorplan
 ---------
@@ -570,9 +563,19 @@ channels. The logic band below them holds, from west to east, the input
 registers and ingest, the sampler, solver and reweighting accumulator, the
 lanes, the labeler, history compensator and register file, and the output
 registers. Detections enter on the west edge; results, the AHB slave and the
-interrupt leave on the east edge. Pins lie on M4 and M6. Signals route on M1
-to M7, and M8 and M9 carry the power mesh, whose M9 straps are the supply
-pins.
+interrupt leave on the east edge. Signals route on M1 to M7, and M8 and M9
+carry the power mesh, whose M9 straps are the supply pins.
+
+Pins lie on the west and east edges of the logic band (2.16 to 48.98 um),
+each interface on a span of its own, sized by its pin count, with its control
+bits first and then each bus in bit order, bit 0 south. On the west edge the
+clock and reset pins take the middle of the band, where the clock tree's
+trunk starts, the test ports the span below them, and the detection stream
+the span above, next to the frame memory that its registers fill. On the east
+edge the point stream is north, under the history memory that it reads, the
+result stream below it, the interrupt next, and the AHB slave south, beside
+the lanes and the sequencer that its registers configure. The pins are placed
+on M4 at 0.096 um.
 
 The outline was fixed at RTL freeze from the areas of that netlist. Its
 standard cells take 15,258.8 um2 after scan replacement and the macros
@@ -598,8 +601,10 @@ at the east macro was over the limit.
 Threshold voltages are mixed. Synthesis and repair take LVT, RVT and SLVT
 cells as timing needs. After routing, each cell outside the clock network
 takes its twin one step slower (SLVT to LVT, LVT to RVT), which has the same
-footprint and pins, wherever the extracted setup slack at SS stays at 25 ps
-or more. At SS an SLVT cell leaks about ten times as much as an LVT cell and
+footprint and pins, wherever the extracted setup slack at SS, timed with SS
+alone, stays at 25 ps or more. Registers take part, and each threshold's cells
+go in four interleaved parts, each chosen on the slacks that the parts before
+it left. At SS an SLVT cell leaks about ten times as much as an LVT cell and
 an LVT cell about six times as much as an RVT cell, and leakage is most of
 the idle power. A driver whose slew comes within 90% of the libraries' limit
 then takes a faster twin. The test nets count in that search, because their
@@ -615,10 +620,17 @@ gates sit on the tree like registers, and their branches are balanced with
 the rest.
 
 The SRAM clock pins are taken off before the tree is built. Each macro then
-gets a clock buffer of its own beside its pin, fed from the level of the tree
-that clocks it about 60 ps before the mean register arrival at SS. The macro
-inputs ask for 50 ps of hold, which this lead covers, while the paths into the
-macro and from its output register keep their setup slack.
+gets a clock buffer of its own beside its pin, fed from the level of the
+ungated tree that matches the macro's own target. The first target leads the
+mean register arrival at SS by 60 ps. The tree stage then reads the hold
+slack of the macro's inputs at SS and at FF on the timer's own reading, takes
+the lead that leaves 20 ps of it at each corner (the larger, at SS), and taps
+the macro again. The read data leave the macro 196 ps after its clock at the
+earliest, so they ask for no lead. In run r30 every macro needed none, so
+each is tapped for the mean arrival. A tap moves by one level of the ungated
+tree, about 40 ps at SS, so the macros still lead the mean by 23.9 to 68.5 ps
+at SS and 11.4 to 41.6 ps at FF (r19: 43.6 to 116.1 and 19.2 to 74.7 ps), and
+their inputs take one hold buffer.
 
 Port budgets count from the mean clock arrival, so the registers at the ports
 are held near it. After the tree, a port register clocked more than 15 ps
@@ -632,12 +644,28 @@ register is never hung alone on the net above its leaf, whose long stub to the
 trunk would break the clock slew limit. The leaf of a port
 register more than 25 ps early takes one buffer more. Only one buffer of a
 branch moves in a round. Arrivals are taken midway between early and late,
-as the mean is. The target is 30 ps at SS and FF.
+as the mean is. The target is 30 ps at SS and FF, and run r30 meets it with
+21.3 ps at SS and 14.0 ps at FF.
 
-The eight scan chains are stitched again once the tree exists. Each takes a
-band of the block from south to north, runs east along the lower half of the
-band and back west along the upper half, so that both ends lie at the scan
-ports on the west edge, and takes its flops leaf by leaf of the tree, so that
-neighbours in a chain share a clock buffer. The fabric-clock flops of a chain
-sit at the turn, between two lockup latches, and every chain starts and ends
-on the core clock. Each port has a buffer, and ``scan_en`` has a buffer tree.
+The eight scan chains are stitched again once the tree exists. Each takes
+whole clock gates, in bands of gates from south to north, with the chain
+lengths of plain bands. A chain runs east along the lower half of its band and
+back west along the upper half, so that both ends lie at the scan ports on
+the west edge, and takes each run of four neighbouring gates latest clock
+first, so that a link between two gates is launched later than it is
+captured. Under one gate it takes its flops leaf by leaf. The fabric-clock
+flops of a chain sit at the turn, between two lockup latches, and every chain
+starts and ends on the core clock.
+
+Hold is repaired once, after global routing, with the fast corner loaded
+alone and the timer's own reading, as sign-off times it. The layout's
+sign-off estimate, under which the other repairs run, hastens early edges by
+its coupling term and read hold 10.5 ps worse on average on run r21. The hold
+stage first removes the hold buffers that the tree's setup repair adds, then
+repairs to a margin of 5 ps, which covers the global routes' difference from
+the extracted wires (3.3 ps at 99 of 100 endpoints on run r21) and sign-off's
+from the extraction (0.5 ps on run r19). It uses the RVT delay cells, whose
+slews it keeps under 40 ps at FF. After routing, the ECO repairs setup at SS
+alone and then hold at FF alone, to a margin of 1 ps.
+
+Each port has a buffer, and ``scan_en`` has a buffer tree.
