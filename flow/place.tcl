@@ -74,6 +74,23 @@ repair_design
 # setup repair
 # the scan flops' slower clock-to-output and setup, and the wires, show only now
 repair_timing -setup -setup_margin 20
+
+# an input whose port buffer the repairs took out, or that the port buffering passed over, gets one here,
+# because every port must meet a buffer before the logic; in run r30 the setup repair took out haddr[2]'s
+set port_buffer_master [lindex [get_lib_cells */BUFx3_ASAP7_75t_SL] 0]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk hclk}} { continue }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { continue }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} { incr logic }
+  }
+  if {!$logic} { continue }
+  insert_buffer -buffer_cell $port_buffer_master -net [get_nets [string map {[ \\[ ] \\]} [$net getName]]] \
+    -buffer_name input
+  puts "place: [$bterm getName] buffered after the port buffering"
+}
 detailed_placement
 check_placement -verbose
 
