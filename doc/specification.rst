@@ -498,12 +498,12 @@ Size
 
 The plan's estimate was about 85,000 placed cells. With LANES = 8, the
 smallest array that meets the frame-period limit, synthesis gives 83,980
-standard cells beside the sixteen macros, and the routed block holds 96,929
-standard cells and 2,563 tap cells (run r30), which is the block's size. The
-layout adds 12,949 cells, mostly buffers. Scan replacement, routing and the
+standard cells beside the sixteen macros, and the routed block holds 96,848
+standard cells and 2,563 tap cells (run r32), which is the block's size. The
+layout adds 12,868 cells, mostly buffers. Scan replacement, routing and the
 threshold-voltage stage change no count.
 
-.. list-table:: Standard cells by stage and cause (run r30)
+.. list-table:: Standard cells by stage and cause (run r32)
    :header-rows: 1
 
    * - stage
@@ -515,40 +515,42 @@ threshold-voltage stage change no count.
      -
      - 83,980
    * - placement
-     - placer buffering 5,077, ``scan_en`` tree 1,588, port buffers 455,
+     - placer buffering 5,077, ``scan_en`` tree 1,588, port buffers 457,
        rebuilt logic 183, design repair and tie cells 147, lockup latches 6
      - 637 synthesized cells
-     - 90,799
+     - 90,801
    * - clock trees
-     - setup buffers 2,776, clock trees 1,962 (``clk`` 1,864, ``hclk`` 82,
-       SRAM clock taps 16), rebuilt logic 1,582, hold buffers of the setup
-       repair 840, ``scan_en`` tree 69
-     - 1,141 synthesized, 547 placer buffers, 414 ``scan_en`` buffers and 49
+     - setup buffers 2,643, clock trees 1,962 (``clk`` 1,864, ``hclk`` 82,
+       SRAM clock taps 16), rebuilt logic 1,813, hold buffers of the setup
+       repair 744, ``scan_en`` tree 189
+     - 1,137 synthesized, 531 ``scan_en`` buffers, 452 placer buffers and 50
        others
-     - 95,877
+     - 95,982
    * - global routing
-     - hold buffers of the setup repair 71, design repair and tie cells 58
-     -
-     - 96,006
+     - rebuilt logic 293, hold buffers of the setup repair 114, setup buffers
+       82, design repair and tie cells 60
+     - 307 setup buffers, 160 synthesized, 111 rebuilt, 76 placer buffers and
+       23 others
+     - 95,854
    * - hold
-     - hold buffers 1,330
-     - the 911 hold buffers of earlier stages
-     - 96,425
+     - hold buffers 1,312
+     - the 839 hold buffers of earlier stages
+     - 96,327
    * - ECO
-     - long-wire and slew buffers 470, then hold buffers 34
+     - long-wire and slew buffers 474, hold buffers 1, then hold buffers 46
      -
-     - 96,929
+     - 96,848
 
-The routed block holds 1,364 hold buffers. By the endpoint that each one
+The routed block holds 1,359 hold buffers. By the endpoint that each one
 feeds they are at SRAM inputs 1, scan inputs (SI pins and lockup latches)
-228, port inputs 117 and other endpoints 1,018. Hold is repaired once, after
+240, port inputs 90 and other endpoints 1,028. Hold is repaired once, after
 global routing, at FF on the timer's own reading, and the scan chains pass
 between clock gates about once a gate (1,370 links between gates against
 19,797 within one leaf, which carry none). The stream inputs take 1.1
 buffers an endpoint, because their minimum input delay of zero counts from
-the mean clock arrival. Of the other endpoints, 493 buffers sit between
+the mean clock arrival. Of the other endpoints, 480 buffers sit between
 registers under three clock gates, which the repair pads where hold is met
-narrowly. The placer's own buffering and the ``scan_en`` tree (1,243 buffers
+narrowly. The placer's own buffering and the ``scan_en`` tree (1,246 buffers
 for 23,619 pins) are the other large additions. The cell report (``make
 cell-report``) and the hold report (``make hold-report``) give these figures
 for any built run.
@@ -626,10 +628,10 @@ mean register arrival at SS by 60 ps. The tree stage then reads the hold
 slack of the macro's inputs at SS and at FF on the timer's own reading, takes
 the lead that leaves 20 ps of it at each corner (the larger, at SS), and taps
 the macro again. The read data leave the macro 196 ps after its clock at the
-earliest, so they ask for no lead. In run r30 every macro needed none, so
+earliest, so they ask for no lead. In run r32 every macro needed none, so
 each is tapped for the mean arrival. A tap moves by one level of the ungated
-tree, about 40 ps at SS, so the macros still lead the mean by 23.9 to 68.5 ps
-at SS and 11.4 to 41.6 ps at FF (r19: 43.6 to 116.1 and 19.2 to 74.7 ps), and
+tree, about 40 ps at SS, so the macros still lead the mean by 26.6 to 69.7 ps
+at SS and 12.6 to 42.7 ps at FF (r19: 43.6 to 116.1 and 19.2 to 74.7 ps), and
 their inputs take one hold buffer.
 
 Port budgets count from the mean clock arrival, so the registers at the ports
@@ -644,8 +646,8 @@ register is never hung alone on the net above its leaf, whose long stub to the
 trunk would break the clock slew limit. The leaf of a port
 register more than 25 ps early takes one buffer more. Only one buffer of a
 branch moves in a round. Arrivals are taken midway between early and late,
-as the mean is. The target is 30 ps at SS and FF, and run r30 meets it with
-21.3 ps at SS and 14.0 ps at FF.
+as the mean is. The target is 30 ps at SS and FF, and run r32 meets it with
+20.1 ps at SS and 14.9 ps at FF.
 
 The eight scan chains are stitched again once the tree exists. Each takes
 whole clock gates, in bands of gates from south to north, with the chain

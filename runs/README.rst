@@ -166,6 +166,87 @@ gcell edges over their adjusted capacity at global routing.
      - as r19
      - 0 router markers
      -
+   * - r21
+     - working tree before 3659e0b: hold once at FF alone, chains by clock gate, first pin spans
+     - GDS
+     - +25.0 (route check)
+     - 0
+     - +9.2 (route check)
+     - not read
+     - 0 router markers
+     - 16,681.0 standard cells
+   * - r22
+     - r21 with a hold margin of 5 ps and the pins of 90dc57c
+     - GDS
+     - +25.1 (route check)
+     - 0
+     - +8.1 (route check)
+     - not read
+     - 0 router markers
+     - 16,687.2 standard cells
+   * - r23
+     - r22 with each SRAM's lead from its input hold (d38d03d)
+     - GDS
+     - +24.7 (route check)
+     - 0
+     - +7.5 (route check)
+     - not read
+     - 0 router markers
+     - not read
+   * - r24, r25
+     - r23 and r22 with HB slews bounded and the threshold-voltage stage changed
+     - GDS
+     - +25.0, +25.2 (route check)
+     - 0
+     - +7.5, +7.9 (route check)
+     - not read
+     - 0 router markers
+     - r25: 16,686.8 standard cells
+   * - r26
+     - r24 with the layout's sign-off estimate off for every repair (not kept)
+     - GDS
+     - -32.3 (route check)
+     - not read
+     - +6.9 (route check)
+     - not read
+     - 0 router markers
+     - not read
+   * - r27, r28a to r28c
+     - r24 with the threshold-voltage stage of 4cad576 in steps
+     - GDS
+     - +25.0, +25.2, +24.9 (route check)
+     - 0
+     - +7.5, +9.9, +10.3 (route check)
+     - not read
+     - 0 router markers
+     - 16,665.2 standard cells
+   * - r29
+     - r28c with earlier hold buffers removed at the hold stage (f89a3a4)
+     - GDS
+     - +24.9 (route check)
+     - 0
+     - +2.1 (route check)
+     - not read
+     - 0 router markers
+     - 16,597.4 standard cells
+   * - r30
+     - d0f9584: clock and reset pins at the middle of the west band
+     - GDS, sign-off's electrical check failed (port buffer of haddr[2])
+     - +23.3 (route check)
+     - 0
+     - +10.3 (route check)
+     - 378 edges, none short of tracks
+     - 0 router markers
+     - 16,575.3 standard cells
+   * - r31
+     - r30 with the hold repair leaving ends that meet its margin unpadded (not kept)
+     - GDS
+     - -10.3 (route check)
+     - not read
+     - +9.4 (route check)
+     - as r30
+     - 0 router markers
+     - not read
 
 Records of the runs that decided something are beside this table.
 

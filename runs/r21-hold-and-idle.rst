@@ -1,0 +1,395 @@
+r21 to r32: hold buffers, idle power and pins in bit order
+==========================================================
+
+Release 1.0 (run r19) held 11,212 hold buffers, 10.5% of its 106,533
+standard cells, and met the idle limit by 0.45 points. These runs keep the
+RTL of 2ee15fd and the frozen outline, find the causes on r19's routed
+database, and change the flow's scripts at those causes. Run r32 is the
+layout of release 1.1.
+
+Diagnosis on run r19
+--------------------
+
+The cell report (``make cell-report``) and the hold report (``make
+hold-report``, FF loaded alone on r19's extracted parasitics) gave the hold
+buffers by endpoint class and by the stage that added them:
+
+.. list-table:: Hold buffers of run r19
+   :header-rows: 1
+
+   * - endpoint class
+     - tree
+     - global routing
+     - ECO
+     - all
+   * - SRAM inputs
+     - 35
+     - 2
+     - 12
+     - 49
+   * - scan inputs (SI, lockup D)
+     - 800
+     - 1,435
+     - 411
+     - 2,646
+   * - port inputs
+     - 435
+     - 103
+     - 2
+     - 540
+   * - other
+     - 3,836
+     - 3,354
+     - 787
+     - 7,977
+   * - all
+     - 5,106
+     - 4,894
+     - 1,212
+     - 11,212
+
+For each run of hold buffers the report times the worst FF hold path through
+it and takes the launching and capturing registers' clock branches. The
+"other" class sat mostly on paths with no skew against hold: one gate to one
+gate (2,009 buffers, capture 23.3 ps before launch on average), two gates to
+an SRAM (1,168, 34.4 ps before), three gates to three gates (885, 0.9 ps
+after). The estimated slack without its buffers (slack now less their cell
+and wire delays) was at least 22.9 ps with them in place on every "other" run
+and 0 ps or more without them on all but 245 of its runs. By that estimate,
+10,557 of the 11,212 buffers could go with every path at 0 ps or more, and
+10,257 with 5 ps. Removing 644 buffers of 401 sampled runs for real read on
+average 2.7 ps better than the estimate, between -26 and +26 ps on single
+paths.
+
+The cause was the timing the repairs read. The tree, global-routing and ECO
+stages repaired hold under the layout's sign-off estimate, whose coupling
+term hastens early edges. On run r21's routed database with FF alone, the
+endpoints' hold slack read 10.5 ps worse on average with the estimate on
+(7.3 ps at the median, 27.1 ps at the 95th percentile, 64 ps at most), and the
+worst endpoint read -15.4 ps against +9.3 ps without it. With both corners
+loaded and the estimate off, the worst hold read the same +9.3 ps as with FF
+alone. Sign-off read r19's hold 0.5 ps below the router's own extraction.
+
+Clock arrivals on r19 (midway between early and late) spread over 106.5 ps at
+SS across the registers alone, which is close to the 113 ps of skew that
+sign-off reports. The SRAM clock pins led the register mean by 43.6 to
+116.1 ps at SS (planned 60 ps) and widened the spread by 93.0 ps. The port
+registers added 2.2 ps at SS. The means of the gated and ungated groups lay
+within 58.7 ps of each other at SS, and most of the spread was inside the gate
+groups (102 ps inside the one-gate group). At FF the SRAM inputs kept 65 to
+110 ps of hold slack, and the read data, which leave the macro 196 ps after
+its clock at the earliest, kept 93 to 118 ps.
+
+The power breakdown (added to ``make power``) split r19's idle window of
+2.656 mW at SS into 1.153 mW of leakage (43%) and 1.503 mW of clock network
+(57%). The largest terms were the 141 repeaters of the ungated ``clk`` trunk
+(1.119 mW, 42%), SLVT register leakage (0.234 mW, 8.8%, from 1,175 SLVT
+registers), the clock pins of the 196 ungated registers (0.214 mW), and LVT
+and SLVT logic leakage (0.182 and 0.163 mW). Hold buffers leaked 0.037 mW.
+
+Fixes
+-----
+
+Each fix is a commit of its own, with the run that judged it.
+
+- Hold repaired once (r21). The tree and global-routing stages repair no
+  hold. A hold stage after global routing repairs it with FF loaded alone and
+  the estimate off, with a 5 ps margin: on r21 the global routes read hold
+  within 3.3 ps of the extracted wires at 99 of 100 endpoints, and sign-off
+  reads 0.5 ps below the extraction. It uses the RVT delay cells (HB), about
+  three times the delay of the smallest RVT buffer at FF, and keeps their
+  slews under 40 ps at FF. The ECO repairs setup at SS alone and then hold at
+  FF alone (eco_hold stage, 1 ps margin). The threshold-voltage stage times SS
+  alone. From r29 the hold stage first removes the hold buffers that the tree
+  stage's setup repair adds on its own under the estimate (911 in r30).
+- Scan chains by clock gate (r21). Each chain takes whole gates and each run
+  of four neighbouring gates latest clock first. Links between gates fell
+  from 3,163 to 1,370, and scan-input hold buffers from 2,646 to 228 (r30).
+- SRAM clock lead from need (r23). After a first tap at the planned lead the
+  tree stage reads each macro's input hold slack at SS and FF and keeps a
+  lead that leaves 20 ps. Every macro needed 0 to 6 ps in r23 and none in
+  r30, so the macros are now tapped for the register mean. With the step of
+  one tree level they still lead by 23.9 to 68.5 ps at SS and 11.4 to 41.6 ps
+  at FF in r30 (r19: 43.6 to 116.1 and 19.2 to 74.7 ps); their inputs take one
+  hold buffer and their read data none.
+- Threshold voltages (r28c). Registers are swapped too, since their own clock
+  pin no longer excludes them. Each threshold's cells go in four interleaved
+  parts on fresh slacks. SLVT cells fell from 3,770 (r27) to 1,827.
+- Pins by interface (r21, r30). Each interface has its own span of its edge
+  with bit 0 south. With ``clk`` near the south end of the west edge
+  (r21 to r29) the trunk grew to 203 buffers; with the clock and reset span at
+  the middle of the band (r30) it has 122.
+
+Runs
+----
+
+Figures are the flow's own unless marked: the route check's slack in a
+session of one corner, the cell report, and ``make power`` at SS on the
+routed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold buffers
+     - standard cells
+     - setup SS (ps)
+     - hold FF (ps)
+     - result
+   * - r21
+     - hold once, chains by gate, first pin spans
+     - 1,847
+     - 97,292
+     - +25.0
+     - +9.2
+     - the threshold-voltage stage first stopped at 22.6 ps, under its floor,
+       then closed once it gave back the loads of late nets
+   * - r22
+     - hold margin 5 ps, pins as committed before r30
+     - 1,980
+     - 97,401
+     - +25.1
+     - +8.1
+     - kept as the base of r25
+   * - r23
+     - SRAM lead from need
+     - 2,217
+     - 97,761
+     - +24.7
+     - +7.5
+     - an HB1 cell drove a 12.8 fF net with a 293 ps slew at SS and took
+       330 ps from a late path under the estimate, so the stage swapped
+       little (SLVT 4,208)
+   * - r24, r25
+     - HB slews under 40 ps at FF, with (r24) and without (r25) the SRAM
+       change
+     - 2,279, 1,984
+     - 97,822, 97,380
+     - +25.3 (the stage's own reading), +25.2
+     - not read, +7.9
+     - batches of the threshold-voltage stage given back whole, 22,943 and
+       30,027 cells swapped; r24's build was then reused for r27
+   * - r26
+     - r24 with the estimate off for every repair
+     - not counted
+     -
+     - -32.3
+     - +6.9
+     - not kept: the stream inputs' paths missed, because the estimate also
+       sets the virtual clocks' latency
+   * - r27
+     - r24, the stage's rest given back a tenth at a time
+     - 2,279
+     - 97,822
+     - +25.0
+     - +7.5
+     - 25,716 cells swapped
+   * - r28a, r28b
+     - registers swapped too; r28b reads every late endpoint
+     - 2,279
+     - 97,822
+     - +25.2
+     - +9.9
+     - SLVT 2,944; idle power 15.15% (r28a), over the limit; r28b gave the
+       same counts and was not checked further
+   * - r28c
+     - four parts a threshold
+     - 2,279
+     - 97,822
+     - +24.9
+     - +10.3
+     - SLVT 1,827; power 18.046, 3.359, 2.626 mW (idle 14.55%)
+   * - r29
+     - earlier hold buffers removed at the hold stage
+     - 1,493
+     - 97,001
+     - +24.9
+     - +2.1
+     - power 18.057, 3.371, 2.640 mW (idle 14.62%); the trunk had 203
+       buffers
+   * - r30
+     - clock and reset pins at the middle of the west band
+     - 1,364
+     - 96,929
+     - +23.3
+     - +10.3
+     - power 17.443, 3.028, 2.316 mW (idle 13.28%); sign-off's electrical
+       check failed on ``port_buffers``: the placement's setup repair had
+       taken out ``haddr[2]``'s port buffer
+   * - r31
+     - r30 with the hold repair leaving ends that meet its margin unpadded
+     - 833
+     - 96,451
+     - -10.3
+     - +9.4
+     - not kept: the hold stage left narrow ends unpadded, the ECO's FF
+       session added 616 HB cells after routing without the 40 ps slew
+       bound, and setup missed at SS
+   * - r32
+     - r30 with every input port buffered after the placement's repairs,
+       built in a fresh clone of 272b637 from r30's build folder
+     - 1,359
+     - 96,848
+     - +22.0
+     - +8.0
+     - release 1.1
+
+Release 1.0 against release 1.1
+-------------------------------
+
+.. list-table:: Cells by stage (standard cells after each stage)
+   :header-rows: 1
+
+   * - stage
+     - r19
+     - r30
+   * - synthesis
+     - 83,980
+     - 83,980
+   * - placement
+     - 90,916
+     - 90,799
+   * - clock tree
+     - 100,356
+     - 95,877
+   * - global routing
+     - 105,076
+     - 96,006
+   * - hold
+     -
+     - 96,425
+   * - ECO
+     - 106,533
+     - 96,895
+   * - ECO hold
+     -
+     - 96,929
+
+By cause in r30's routed block: synthesis 82,202, placer buffering 4,530,
+setup buffers 2,776, clock trees 1,962 (``clk`` 1,864, ``hclk`` 82, SRAM taps
+16), rebuilt logic 1,734, hold buffers 1,364, ``scan_en`` tree 1,243, design
+repair 657, port buffers 455 and lockup latches 6. The standard-cell area is
+16,575.3 um2 against 17,429.1 um2.
+
+.. list-table:: Hold buffers by endpoint class
+   :header-rows: 1
+
+   * - class
+     - r19
+     - r30
+   * - SRAM inputs
+     - 49
+     - 1
+   * - scan inputs
+     - 2,646
+     - 228
+   * - port inputs
+     - 540
+     - 117
+   * - other
+     - 7,977
+     - 1,018
+   * - all
+     - 11,212
+     - 1,364
+
+In r30 the hold stage added 1,330 and the ECO's FF session 34. Of the "other"
+class, 493 sit between registers under three gates on paths that the hold
+report estimates at 16.7 ps without them, the narrow ends that the repair pads
+by default (r31 tried without that padding and was not kept), and 251 behind
+the stream inputs, which need them (-7.2 ps without).
+
+.. list-table:: Standard-cell power at SS on the routed netlist (mW)
+   :header-rows: 1
+
+   * - window
+     - r19
+     - r30
+   * - full load
+     - 18.257
+     - 17.443
+   * - partial
+     - 3.408 (18.67%)
+     - 3.028 (17.36%)
+   * - idle
+     - 2.656 (14.55%)
+     - 2.316 (13.28%)
+   * - idle leakage
+     - 1.153
+     - 1.006
+   * - idle ``clk`` trunk repeaters
+     - 1.119 (141 cells)
+     - 0.917 (122 cells)
+   * - idle clock pins of ungated registers
+     - 0.214
+     - 0.205
+
+Every pin and every clock pin took its activity from the simulation in each
+window of both runs (410,868 pins and 28,943 clock pins in r30). The largest
+idle terms of r30 are the ``clk`` trunk repeaters (39.6%), LVT logic leakage
+(0.369 mW, 15.9%, 24,489 cells), the clock pins of the ungated registers
+(8.8%), the ``hclk`` trunk (5.3%) and the clock buffers' LVT leakage (4.2%).
+SLVT leakage of registers fell from 0.234 to 0.015 mW.
+
+.. list-table:: Port paths: worst setup slack at SS and hold slack at FF (ps, ``make port-report``)
+   :header-rows: 1
+
+   * - interface
+     - r19 setup
+     - r30 setup
+     - r19 hold
+     - r30 hold
+   * - stream in
+     - +74.1
+     - +23.3
+     - +25.1
+     - +33.2
+   * - stream out
+     - +46.7
+     - +39.7
+     - +31.0
+     - +37.0
+   * - result
+     - +52.8
+     - +129.2
+     - +25.1
+     - +39.1
+   * - AHB
+     - +538.9
+     - +607.9
+     - +40.7
+     - +21.7
+   * - interrupt
+     - +994.3
+     - +1,068.7
+     - +115.2
+     - +79.2
+   * - scan
+     - +120.2
+     - +88.5
+     - +34.6
+     - +33.3
+
+The stream inputs now hold the block's worst setup path at SS
+(``s_axis_tdata[21]`` into ``u_ingest``), at +23.3 ps in the route check.
+
+The clock report of r30 puts every port register within 21.3 ps of the mean
+arrival at SS and 14.0 ps at FF (r19: 32.0 and 31.8 ps), so the plan's 30 ps
+is met and the pending row ``port_register_spread`` is closed. The ECO's
+port-register rounds found nothing to move (worst +20.6 ps after routing).
+Clock arrivals at the registers spread over 43.5 ps at SS and 29.3 ps at FF
+(r19: 106.5 and 75.5 ps).
+
+Not checked or still weak
+-------------------------
+
+- The hold report's count of unneeded buffers is an estimate that leaves the
+  wire changes out. By it, r30 still holds about 1,200 hold buffers that FF
+  timing on its extraction would not need.
+- The tree stage's setup repair adds hold buffers of its own under the
+  estimate; the hold stage now removes them, but its repair still pads narrow
+  ends.
+- The ECO's FF session has no slew bound on the HB cells that it adds
+  (r31 showed what that costs when it adds many; r30's session added 34).
+- The SRAM lead is computed on placement estimates at the tree stage.
