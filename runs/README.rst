@@ -235,7 +235,7 @@ gcell edges over their adjusted capacity at global routing.
      - +23.3 (route check)
      - 0
      - +10.3 (route check)
-     - 378 edges, none short of tracks
+     - 118 edges at the end of global routing, none short of tracks
      - 0 router markers
      - 16,575.3 standard cells
    * - r31
@@ -247,6 +247,15 @@ gcell edges over their adjusted capacity at global routing.
      - as r30
      - 0 router markers
      - not read
+   * - r32
+     - b841fe9 (flow of 272b637): every input port buffered after the placement's repairs; the release 1.1 candidate
+     - GDS, full sign-off: SIGNOFF PASS; the project's views check failed (detection inputs' budget -2.6 ps)
+     - +25.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - 118 edges at the end of global routing, none short of tracks
+     - 0 router markers, deck clean
+     - 16,580.6 standard cells
 
 Records of the runs that decided something are beside this table.
 

@@ -5,7 +5,8 @@ Release 1.0 (run r19) held 11,212 hold buffers, 10.5% of its 106,533
 standard cells, and met the idle limit by 0.45 points. These runs keep the
 RTL of 2ee15fd and the frozen outline, find the causes on r19's routed
 database, and change the flow's scripts at those causes. Run r32 is the
-layout of release 1.1.
+layout of the release 1.1 candidate, which sign-off passed and which one
+project check, the views check's budget of the detection inputs, failed.
 
 Diagnosis on run r19
 --------------------
@@ -233,163 +234,207 @@ routed netlist.
      - 96,848
      - +22.0
      - +8.0
-     - release 1.1
+     - the release 1.1 candidate: SIGNOFF PASS, the views check failed on the
+       detection inputs' budget (-2.6 ps at SS on ``s_axis_tdata[3]``)
 
 Release 1.0 against release 1.1
 -------------------------------
+
+Release 1.0 is run r19 and release 1.1 run r32. Timing, IR drop, port skew
+and utilization are sign-off's, from each release's own run; cells, hold
+buffers and power are the cell report's and ``make power``'s.
 
 .. list-table:: Cells by stage (standard cells after each stage)
    :header-rows: 1
 
    * - stage
      - r19
-     - r30
+     - r32
    * - synthesis
      - 83,980
      - 83,980
    * - placement
      - 90,916
-     - 90,799
+     - 90,801
    * - clock tree
      - 100,356
-     - 95,877
+     - 95,982
    * - global routing
      - 105,076
-     - 96,006
+     - 95,854
    * - hold
      -
-     - 96,425
+     - 96,327
    * - ECO
      - 106,533
-     - 96,895
+     - 96,802
    * - ECO hold
      -
-     - 96,929
+     - 96,848
 
-By cause in r30's routed block: synthesis 82,202, placer buffering 4,530,
-setup buffers 2,776, clock trees 1,962 (``clk`` 1,864, ``hclk`` 82, SRAM taps
-16), rebuilt logic 1,734, hold buffers 1,364, ``scan_en`` tree 1,243, design
-repair 657, port buffers 455 and lockup latches 6. The standard-cell area is
-16,575.3 um2 against 17,429.1 um2.
+By cause in r32's routed block: synthesis 82,046, placer buffering 4,549,
+setup buffers 2,418, rebuilt logic 2,144, clock trees 1,962 (``clk`` 1,864,
+``hclk`` 82, SRAM taps 16), hold buffers 1,359, ``scan_en`` tree 1,246, design
+repair and tie cells 661, port buffers 457 and lockup latches 6. The
+standard-cell area is 16,580.6 um2 against 17,429.1 um2.
 
 .. list-table:: Hold buffers by endpoint class
    :header-rows: 1
 
    * - class
      - r19
-     - r30
+     - r32
    * - SRAM inputs
      - 49
      - 1
    * - scan inputs
      - 2,646
-     - 228
+     - 240
    * - port inputs
      - 540
-     - 117
+     - 90
    * - other
      - 7,977
-     - 1,018
+     - 1,028
    * - all
      - 11,212
-     - 1,364
+     - 1,359
 
-In r30 the hold stage added 1,330 and the ECO's FF session 34. Of the "other"
-class, 493 sit between registers under three gates on paths that the hold
-report estimates at 16.7 ps without them, the narrow ends that the repair pads
-by default (r31 tried without that padding and was not kept), and 251 behind
-the stream inputs, which need them (-7.2 ps without).
+In r32 the hold stage added 1,312 (after removing 839 of earlier stages), the
+ECO's setup session 1 and its FF session 46. Of the "other" class, 480 sit
+between registers under three gates on paths that the hold report estimates
+at 21.9 ps without them, the narrow ends that the repair pads by default (r31
+tried without that padding and was not kept), and 299 behind the stream
+inputs, which need them (-14.1 ps without).
 
 .. list-table:: Standard-cell power at SS on the routed netlist (mW)
    :header-rows: 1
 
    * - window
      - r19
-     - r30
+     - r32
    * - full load
      - 18.257
-     - 17.443
+     - 17.071
    * - partial
      - 3.408 (18.67%)
-     - 3.028 (17.36%)
+     - 2.819 (16.51%)
    * - idle
      - 2.656 (14.55%)
-     - 2.316 (13.28%)
+     - 2.113 (12.38%)
    * - idle leakage
      - 1.153
-     - 1.006
+     - 0.806
    * - idle ``clk`` trunk repeaters
      - 1.119 (141 cells)
-     - 0.917 (122 cells)
-   * - idle clock pins of ungated registers
+     - 0.914 (122 cells)
+   * - idle clock pins of ungated ``clk`` registers
      - 0.214
-     - 0.205
+     - 0.199
 
 Every pin and every clock pin took its activity from the simulation in each
-window of both runs (410,868 pins and 28,943 clock pins in r30). The largest
-idle terms of r30 are the ``clk`` trunk repeaters (39.6%), LVT logic leakage
-(0.369 mW, 15.9%, 24,489 cells), the clock pins of the ungated registers
-(8.8%), the ``hclk`` trunk (5.3%) and the clock buffers' LVT leakage (4.2%).
-SLVT leakage of registers fell from 0.234 to 0.015 mW.
+window of both runs (410,882 pins and 28,943 clock pins in r32). The largest
+idle terms of r32 are the ``clk`` trunk repeaters (43.2%), the clock pins of
+the ungated registers (9.6%), LVT logic leakage (0.191 mW, 9.0%), the
+``hclk`` trunk repeaters (5.9%) and SLVT logic leakage (5.4%). SLVT cells
+number 1,799 (3,692 in r19), and SLVT register leakage fell from 0.234 to
+0.017 mW.
+
+.. list-table:: Sign-off's timing, IR drop and port skew
+   :header-rows: 1
+
+   * - figure
+     - r19
+     - r32
+   * - setup func SS / TT / FF (ps)
+     - +29.1 / +181.3 / +227.6
+     - +25.8 / +157.9 / +234.0
+   * - setup shift SS / TT / FF (ns)
+     - +4.34 / +4.48 / +4.56
+     - +4.43 / +4.56 / +4.64
+   * - hold SS / TT / FF, both modes (ps)
+     - +21.8 / +12.0 / +4.7
+     - +22.3 / +13.8 / +8.0
+   * - IR drop VDD / VSS
+     - 1.29% / 1.15%
+     - 1.10% (6.9 mV) / 1.15% (7.2 mV)
+   * - port registers from the mean, SS / TT / FF (ps)
+     - 45.2 / 43.1 / 42.6
+     - 21.4 / 18.1 / 15.7
+   * - utilization after routing
+     - 68.5%
+     - 66.4%
 
 .. list-table:: Port paths: worst setup slack at SS and hold slack at FF (ps, ``make port-report``)
    :header-rows: 1
 
    * - interface
      - r19 setup
-     - r30 setup
+     - r32 setup
      - r19 hold
-     - r30 hold
+     - r32 hold
    * - stream in
      - +74.1
-     - +23.3
+     - +22.5
      - +25.1
-     - +33.2
+     - +21.8
    * - stream out
      - +46.7
-     - +39.7
+     - +29.3
      - +31.0
-     - +37.0
+     - +23.8
    * - result
      - +52.8
-     - +129.2
+     - +128.0
      - +25.1
-     - +39.1
+     - +32.6
    * - AHB
      - +538.9
-     - +607.9
+     - +626.9
      - +40.7
-     - +21.7
+     - +19.6
    * - interrupt
      - +994.3
-     - +1,068.7
+     - +1,065.8
      - +115.2
-     - +79.2
+     - +80.6
    * - scan
      - +120.2
-     - +88.5
+     - +35.7
      - +34.6
-     - +33.3
+     - +25.3
 
 The stream inputs now hold the block's worst setup path at SS
-(``s_axis_tdata[21]`` into ``u_ingest``), at +23.3 ps in the route check.
+(``s_axis_tdata[45]`` into ``u_ingest``), and the stream and AHB paths lost
+setup and hold slack against r19 while keeping both positive. The clock report
+of r32 puts every port register within 20.1 ps of the mean arrival at SS and
+14.9 ps at FF (r19: 32.0 and 31.8 ps), so the plan's 30 ps is met and the
+pending row ``port_register_spread`` is closed. Clock arrivals at the
+registers spread over 43.6 ps at SS and 34.1 ps at FF (r19: 106.5 and
+75.5 ps).
 
-The clock report of r30 puts every port register within 21.3 ps of the mean
-arrival at SS and 14.0 ps at FF (r19: 32.0 and 31.8 ps), so the plan's 30 ps
-is met and the pending row ``port_register_spread`` is closed. The ECO's
-port-register rounds found nothing to move (worst +20.6 ps after routing).
-Clock arrivals at the registers spread over 43.5 ps at SS and 29.3 ps at FF
-(r19: 106.5 and 75.5 ps).
+The layout stages took 11.6 minutes in the release's clean build (synthesis
+20 s, placement 57 s, tree 258 s, global routing 85 s, hold 18 s, routing 39 s,
+ECO 119 s, ECO hold 28 s, threshold voltages 42 s, final 19 s) against 22.6
+minutes for r19 (tree 423 s, global routing 149 s, routing 120 s, ECO 577 s),
+whose ECO spent most of its time routing the hold buffers that it added. CI,
+which runs these stages, took 36 minutes on release 1.0; its time on this
+release was not measured in this session.
 
 Not checked or still weak
 -------------------------
 
+- The hold stage's delay cells at the stream inputs cost the SS model of r32
+  up to 160.2 ps of input setup (51.0 ps in r19), and the views check fails
+  the detection inputs' budget by 2.6 ps. The hold repair at the inputs must
+  keep to what the input budget leaves; release 1.1 waits for that fix.
+
 - The hold report's count of unneeded buffers is an estimate that leaves the
-  wire changes out. By it, r30 still holds about 1,200 hold buffers that FF
-  timing on its extraction would not need.
+  wire changes out. By it, r32 still holds about 1,150 hold buffers that FF
+  timing on its extraction would not need (floor 5 ps).
 - The tree stage's setup repair adds hold buffers of its own under the
   estimate; the hold stage now removes them, but its repair still pads narrow
   ends.
 - The ECO's FF session has no slew bound on the HB cells that it adds
-  (r31 showed what that costs when it adds many; r30's session added 34).
+  (r31 showed what that costs when it adds many; r32's session added 46).
 - The SRAM lead is computed on placement estimates at the tree stage.
