@@ -11,14 +11,14 @@ static points by the sensor's displacement. It is a flat hard macro in ASAP7 at
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of run r32, the release 1.1 candidate: the sixteen SRAMs (grey) in one
-row along the north edge, frame memory west and history memory east, the
-standard-cell density of the logic band below them (blue sparse to red
-full), the trunks of the `clk` and `hclk` trees (yellow) over the faint
-leaf wiring, and the M7 to M9 power straps drawn faintly. Detections enter
-at the west edge, whose clock pin sits at the middle of the band, and the
-lanes, solver and reweighting accumulator fill the middle between the two
-SRAM groups.
+The picture is the routed layout of run r32, the release 1.1 candidate: the
+sixteen SRAMs (grey) in one row along the north edge, frame memory west and
+history memory east, the standard-cell density of the logic band below them
+(blue sparse to red full), the trunks of the `clk` and `hclk` trees (yellow)
+over the faint leaf wiring, and the M7 to M9 power straps drawn faintly.
+Detections enter at the west edge, whose clock pin sits at the middle of the
+band, and the lanes, solver and reweighting accumulator fill the middle
+between the two SRAM groups.
 
 ## Releases
 
