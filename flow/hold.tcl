@@ -49,11 +49,12 @@ set report $build/hold_timing.rpt
 report_worst_slack -min -digits 1 > $report
 
 # hold cells
-# a hold buffer serves by its delay alone, so repair takes the library's RVT delay cells, which give about
-# three times the delay of the smallest RVT buffer at the fast corner for 1.4 times its area and leak least;
-# the fractional-drive rule of the other stages is for long nets, and these drive one short net
+# a hold buffer serves by its delay alone, so repair takes the library's smallest RVT delay cell, which leaks
+# least; the fractional-drive rule of the other stages is for long nets, and these drive one short net
+# the larger delay cells give 45 ps at FF in one step and 104 ps at SS, and in run r32 one of them before a
+# stream input's port buffer took the detection inputs' model 2.6 ps past their budget
 set_dont_use [get_lib_cells BUF*]
-unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
 
 # a delay cell drives weakly, so it may drive a short net alone: the repair keeps the slews that it makes at
 # the fast corner under hold_cell_slew, about 100 ps at SS for these cells; on run r23 an unbounded one drove
