@@ -666,8 +666,9 @@ its coupling term and read hold 10.5 ps worse on average on run r21. The hold
 stage first removes the hold buffers that the tree's setup repair adds, then
 repairs to a margin of 5 ps, which covers the global routes' difference from
 the extracted wires (3.3 ps at 99 of 100 endpoints on run r21) and sign-off's
-from the extraction (0.5 ps on run r19). It uses the RVT delay cells, whose
-slews it keeps under 40 ps at FF. After routing, the ECO repairs setup at SS
+from the extraction (0.5 ps on run r19). It uses the smallest RVT delay cell
+(HB1), whose slews it keeps under 40 ps at FF; the larger delay cells, used in
+run r32, put up to 104 ps at SS in front of a stream input's port buffer. After routing, the ECO repairs setup at SS
 alone and then hold at FF alone, to a margin of 1 ps.
 
 Each port has a buffer, and ``scan_en`` has a buffer tree.

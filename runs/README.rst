@@ -256,6 +256,15 @@ gcell edges over their adjusted capacity at global routing.
      - 118 edges at the end of global routing, none short of tracks
      - 0 router markers, deck clean
      - 16,580.6 standard cells
+   * - r33
+     - 601893a: r32's build from the hold stage on, with the smallest RVT delay cell alone for hold
+     - GDS and views; views check PASS (detection inputs +55.4 ps); no sign-off
+     - +25.0 (route check)
+     - 0
+     - +9.4 (route check)
+     - as r32
+     - 0 router markers
+     - not read
 
 Records of the runs that decided something are beside this table.
 

@@ -236,6 +236,14 @@ routed netlist.
      - +8.0
      - the release 1.1 candidate: SIGNOFF PASS, the views check failed on the
        detection inputs' budget (-2.6 ps at SS on ``s_axis_tdata[3]``)
+   * - r33
+     - r32 from the hold stage on, with HB1 alone for hold (601893a)
+     - 1,631
+     - 97,123
+     - +25.0
+     - +9.4
+     - views check PASS, detection inputs +55.4 ps at SS (setup 102.8 ps from
+       ``clk``); no sign-off run yet
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -425,9 +433,10 @@ Not checked or still weak
 -------------------------
 
 - The hold stage's delay cells at the stream inputs cost the SS model of r32
-  up to 160.2 ps of input setup (51.0 ps in r19), and the views check fails
-  the detection inputs' budget by 2.6 ps. The hold repair at the inputs must
-  keep to what the input budget leaves; release 1.1 waits for that fix.
+  up to 160.2 ps of input setup (51.0 ps in r19), and the views check failed
+  the detection inputs' budget by 2.6 ps. With HB1 alone (r33) the margin is
+  +55.4 ps, but r33 has had no sign-off run, and its power was not judged
+  before this record was written.
 
 - The hold report's count of unneeded buffers is an estimate that leaves the
   wire changes out. By it, r32 still holds about 1,150 hold buffers that FF

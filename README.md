@@ -56,6 +56,15 @@ README with an empty `HOME`:
   stage put an RVT delay cell (HB4, 104 ps at SS) between that input and its
   port buffer. The release therefore waits for that fix.
 
+The fix is in the head's flow (601893a): the hold stage now repairs with the
+smallest RVT delay cell alone, so it adds delay in finer steps. Run r33, r32's
+build redone from the hold stage with that flow, passes the views check (the
+detection inputs' worst margin +55.4 ps at SS) and the route check (setup
++25.0 ps at SS, hold +9.4 ps at FF) with 1,631 hold buffers, and its views are
+the committed ones. Sign-off has not run on r33. Release 1.1 is to be
+declared from a clean build of the head, with `make signoff
+SIGNOFF_FLAGS=--record` and the `--release` run on it.
+
 ## Targets and results
 
 The figures come from the release's sign-off run, and from the project
@@ -124,11 +133,11 @@ checks and the candidate's sign-off run:
 
 Open:
 
-- release 1.1: the views check fails the detection inputs' budget by 2.6 ps
-  at SS on run r32 (see above). The fix belongs in the hold stage, whose
-  repair at the stream inputs must not take more setup at SS than the input
-  budget leaves; after it the layout, `make signoff SIGNOFF_FLAGS=--record`
-  and the `--release` run are to be made again;
+- release 1.1: the candidate r32 failed the views check's budget of the
+  detection inputs by 2.6 ps at SS (see above); the head's flow fixes it (run
+  r33), but the whole sign-off, `make signoff SIGNOFF_FLAGS=--record` and the
+  `--release` run, has not run on that flow, and r33's power has not been
+  judged against the targets;
 - CI's time on the candidate was not measured in this session; the layout
   stages that CI runs took 11.6 minutes in the candidate's clean build
   against 22.6 minutes for run r19, whose CI took 36 minutes.
