@@ -243,7 +243,8 @@ routed netlist.
      - +25.0
      - +9.4
      - views check PASS, detection inputs +55.4 ps at SS (setup 102.8 ps from
-       ``clk``); no sign-off run yet
+       ``clk``); power 17.528, 3.050, 2.335 mW (idle 13.32%); no sign-off run
+       yet
 
 Release 1.0 against release 1.1
 -------------------------------
@@ -435,8 +436,8 @@ Not checked or still weak
 - The hold stage's delay cells at the stream inputs cost the SS model of r32
   up to 160.2 ps of input setup (51.0 ps in r19), and the views check failed
   the detection inputs' budget by 2.6 ps. With HB1 alone (r33) the margin is
-  +55.4 ps, but r33 has had no sign-off run, and its power was not judged
-  before this record was written.
+  +55.4 ps and the power targets hold (idle 13.32%), but r33 has had no
+  sign-off run.
 
 - The hold report's count of unneeded buffers is an estimate that leaves the
   wire changes out. By it, r32 still holds about 1,150 hold buffers that FF

@@ -61,7 +61,9 @@ smallest RVT delay cell alone, so it adds delay in finer steps. Run r33, r32's
 build redone from the hold stage with that flow, passes the views check (the
 detection inputs' worst margin +55.4 ps at SS) and the route check (setup
 +25.0 ps at SS, hold +9.4 ps at FF) with 1,631 hold buffers, and its views are
-the committed ones. Sign-off has not run on r33. Release 1.1 is to be
+the committed ones. Its power on the routed netlist (`make power`) is 17.53 /
+3.05 / 2.34 mW (17.40% and 13.32%), within the release's targets. Sign-off
+has not run on r33. Release 1.1 is to be
 declared from a clean build of the head, with `make signoff
 SIGNOFF_FLAGS=--record` and the `--release` run on it.
 
@@ -136,8 +138,7 @@ Open:
 - release 1.1: the candidate r32 failed the views check's budget of the
   detection inputs by 2.6 ps at SS (see above); the head's flow fixes it (run
   r33), but the whole sign-off, `make signoff SIGNOFF_FLAGS=--record` and the
-  `--release` run, has not run on that flow, and r33's power has not been
-  judged against the targets;
+  `--release` run, has not run on that flow;
 - CI's time on the candidate was not measured in this session; the layout
   stages that CI runs took 11.6 minutes in the candidate's clean build
   against 22.6 minutes for run r19, whose CI took 36 minutes.
