@@ -55,6 +55,10 @@ README with an empty `HOME`:
   setup 160.2 ps from `clk` against 51.0 ps in release 1.0), because the hold
   stage put an RVT delay cell (HB4, 104 ps at SS) between that input and its
   port buffer. The release therefore waits for that fix.
+- `signoff run signoff/monoceros.toml --release` on the same build ended in
+  SIGNOFF PASS (30 checks passed, the record among them against the first
+  run's figures; frozen, antenna, levels and faults had nothing to judge) in
+  57 minutes.
 
 The fix is in the head's flow (601893a): the hold stage now repairs with the
 smallest RVT delay cell alone, so it adds delay in finer steps. Run r33, r32's
