@@ -74,18 +74,24 @@ proc swap {inst master} {
   return $old
 }
 
-# the late paths below the floor give back the cells of this batch that lie on them, and then those that
-# load their nets, whose input pins the slower twin may have made heavier; a batch that still leaves the
-# worst slack under the limit gives back the rest a tenth at a time, the cells chosen with the least slack first
+# the late paths below the floor give back the cells of this batch that lie on them, then those that load
+# their nets, whose input pins the slower twin may have made heavier, and then those on any net of the
+# path's cells: the timer carries the worst slew over all of a cell's inputs to its output, so a slower
+# driver of a side input slows the path too (run r33 gave back 32,036 of 32,046 LVT cells a tenth at a time
+# for want of this reach); a batch that still leaves the worst slack under the limit gives back the rest a
+# tenth at a time, the cells chosen with the least slack first
 proc give_back {batch floor limit slacks} {
   set returned 0
-  foreach reach {path loads} {
+  foreach reach {path loads sides} {
     for {set round 0} {$round < 20 && [worst_setup] < $floor} {incr round} {
       set ends [find_timing_paths -path_delay max -slack_max $floor -group_path_count 2000 -endpoint_path_count 1]
       set found 0
       foreach end $ends {
         set pins [[$end path] pins]
         if {$reach eq "loads"} {
+          set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins]]
+        } elseif {$reach eq "sides"} {
+          set pins [get_pins -quiet -of_objects [get_cells -quiet -of_objects $pins]]
           set pins [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pins]]
         }
         foreach pin $pins {
