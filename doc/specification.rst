@@ -498,12 +498,12 @@ Size
 
 The plan's estimate was about 85,000 placed cells. With LANES = 8, the
 smallest array that meets the frame-period limit, synthesis gives 83,980
-standard cells beside the sixteen macros, and the routed block holds 96,848
-standard cells and 2,563 tap cells (run r32), which is the block's size. The
-layout adds 12,868 cells, mostly buffers. Scan replacement, routing and the
-threshold-voltage stage change no count.
+standard cells beside the sixteen macros, and the routed block holds 97,123
+standard cells and 2,563 tap cells (run r36, release 1.1), which is the
+block's size. The layout adds 13,143 cells, mostly buffers. Scan replacement,
+routing and the threshold-voltage stage change no count.
 
-.. list-table:: Standard cells by stage and cause (run r32)
+.. list-table:: Standard cells by stage and cause (run r36)
    :header-rows: 1
 
    * - stage
@@ -533,22 +533,23 @@ threshold-voltage stage change no count.
        23 others
      - 95,854
    * - hold
-     - hold buffers 1,312
+     - hold buffers 1,631
      - the 839 hold buffers of earlier stages
-     - 96,327
+     - 96,646
    * - ECO
-     - long-wire and slew buffers 474, hold buffers 1, then hold buffers 46
+     - long-wire and slew buffers 477
      -
-     - 96,848
+     - 97,123
 
-The routed block holds 1,359 hold buffers. By the endpoint that each one
-feeds they are at SRAM inputs 1, scan inputs (SI pins and lockup latches)
-240, port inputs 90 and other endpoints 1,028. Hold is repaired once, after
+The routed block holds 1,631 hold buffers. By the endpoint that each one
+feeds they are at SRAM inputs none, scan inputs (SI pins and lockup latches)
+253, port inputs 239 and other endpoints 1,139. Hold is repaired once, after
 global routing, at FF on the timer's own reading, and the scan chains pass
 between clock gates about once a gate (1,370 links between gates against
-19,797 within one leaf, which carry none). The stream inputs take 1.1
-buffers an endpoint, because their minimum input delay of zero counts from
-the mean clock arrival. Of the other endpoints, 480 buffers sit between
+19,797 within one leaf, which carry none). A stream input's endpoint sits
+behind 3.2 hold buffers on average (1.1 with the larger delay cells of run
+r32), because the inputs' minimum delay of zero counts from the mean clock
+arrival. Of the other endpoints, 480 buffers sit between
 registers under three clock gates, which the repair pads where hold is met
 narrowly. The placer's own buffering and the ``scan_en`` tree (1,246 buffers
 for 23,619 pins) are the other large additions. The cell report (``make
@@ -606,7 +607,10 @@ takes its twin one step slower (SLVT to LVT, LVT to RVT), which has the same
 footprint and pins, wherever the extracted setup slack at SS, timed with SS
 alone, stays at 25 ps or more. Registers take part, and each threshold's cells
 go in four interleaved parts, each chosen on the slacks that the parts before
-it left. At SS an SLVT cell leaks about ten times as much as an LVT cell and
+it left. A part that takes a path under 25 ps gives back its cells on that
+path, then those that load the path's nets, then the drivers of the path
+cells' other inputs, whose slews the timer carries to the path, and only
+then the rest a tenth at a time. At SS an SLVT cell leaks about ten times as much as an LVT cell and
 an LVT cell about six times as much as an RVT cell, and leakage is most of
 the idle power. A driver whose slew comes within 90% of the libraries' limit
 then takes a faster twin. The test nets count in that search, because their
@@ -628,11 +632,11 @@ mean register arrival at SS by 60 ps. The tree stage then reads the hold
 slack of the macro's inputs at SS and at FF on the timer's own reading, takes
 the lead that leaves 20 ps of it at each corner (the larger, at SS), and taps
 the macro again. The read data leave the macro 196 ps after its clock at the
-earliest, so they ask for no lead. In run r32 every macro needed none, so
+earliest, so they ask for no lead. In run r36 every macro needed none, so
 each is tapped for the mean arrival. A tap moves by one level of the ungated
-tree, about 40 ps at SS, so the macros still lead the mean by 26.6 to 69.7 ps
-at SS and 12.6 to 42.7 ps at FF (r19: 43.6 to 116.1 and 19.2 to 74.7 ps), and
-their inputs take one hold buffer.
+tree, about 40 ps at SS, so the macros still lead the mean by 24.6 to 67.8 ps
+at SS and 9.7 to 41.0 ps at FF (r19: 43.6 to 116.1 and 19.2 to 74.7 ps), and
+their inputs take no hold buffer.
 
 Port budgets count from the mean clock arrival, so the registers at the ports
 are held near it. After the tree, a port register clocked more than 15 ps
@@ -646,8 +650,8 @@ register is never hung alone on the net above its leaf, whose long stub to the
 trunk would break the clock slew limit. The leaf of a port
 register more than 25 ps early takes one buffer more. Only one buffer of a
 branch moves in a round. Arrivals are taken midway between early and late,
-as the mean is. The target is 30 ps at SS and FF, and run r32 meets it with
-20.1 ps at SS and 14.9 ps at FF.
+as the mean is. The target is 30 ps at SS and FF, and run r36 meets it with
+21.9 ps at SS and 16.3 ps at FF.
 
 The eight scan chains are stitched again once the tree exists. Each takes
 whole clock gates, in bands of gates from south to north, with the chain
@@ -668,7 +672,8 @@ repairs to a margin of 5 ps, which covers the global routes' difference from
 the extracted wires (3.3 ps at 99 of 100 endpoints on run r21) and sign-off's
 from the extraction (0.5 ps on run r19). It uses the smallest RVT delay cell
 (HB1), whose slews it keeps under 40 ps at FF; the larger delay cells, used in
-run r32, put up to 104 ps at SS in front of a stream input's port buffer. After routing, the ECO repairs setup at SS
+run r32, put up to 104 ps at SS in front of a stream input's port buffer.
+After routing, the ECO repairs setup at SS
 alone and then hold at FF alone, to a margin of 1 ps.
 
 Each port has a buffer, and ``scan_en`` has a buffer tree.
