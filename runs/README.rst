@@ -265,10 +265,37 @@ gcell edges over their adjusted capacity at global routing.
      - as r32
      - 0 router markers
      - not read
+   * - r34
+     - a36c472 (flow of 601893a) in a fresh clone with an empty build folder: DEF, netlist and parasitics equal to r33's
+     - GDS, full sign-off: SIGNOFF PASS (29 passed), every project check passed; not released, since r36 followed
+     - +28.9 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - as r32
+     - 0 router markers, deck clean
+     - not read
+   * - r35
+     - working tree before 7f70b9d, on a copy of r34's build: the threshold-voltage stage gives back side-input drivers, with prints of each reach
+     - GDS; views check PASS (detection inputs +41.2 ps)
+     - +25.0 (route check)
+     - 0
+     - +8.0 (route check)
+     - as r32
+     - 0 router markers
+     - not read
+   * - r36
+     - 3f9b33a (flow of 7f70b9d) in a fresh clone with an empty build folder: DEF, netlist and parasitics equal to r35's; release 1.1
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` and with ``--release``, every project check passed
+     - +26.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - as r32
+     - 0 router markers, deck clean
+     - 16,591.9 standard cells
 
 Records of the runs that decided something are beside this table.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/monoceros.toml --record``, through ``make signoff
-SIGNOFF_FLAGS=--record``) from its run on r19, and its ``record``
-check compares later runs with it.
+SIGNOFF_FLAGS=--record``) from its run on r36, release 1.1, and its
+``record`` check compares later runs with it.

@@ -1,12 +1,13 @@
-r21 to r32: hold buffers, idle power and pins in bit order
+r21 to r36: hold buffers, idle power and pins in bit order
 ==========================================================
 
 Release 1.0 (run r19) held 11,212 hold buffers, 10.5% of its 106,533
 standard cells, and met the idle limit by 0.45 points. These runs keep the
 RTL of 2ee15fd and the frozen outline, find the causes on r19's routed
 database, and change the flow's scripts at those causes. Run r32 is the
-layout of the release 1.1 candidate, which sign-off passed and which one
-project check, the views check's budget of the detection inputs, failed.
+layout of the first release 1.1 candidate, which sign-off passed and which one
+project check, the views check's budget of the detection inputs, failed. Run
+r36 is the layout of release 1.1.
 
 Diagnosis on run r19
 --------------------
@@ -116,6 +117,17 @@ Each fix is a commit of its own, with the run that judged it.
 - Threshold voltages (r28c). Registers are swapped too, since their own clock
   pin no longer excludes them. Each threshold's cells go in four interleaved
   parts on fresh slacks. SLVT cells fell from 3,770 (r27) to 1,827.
+  From r35 a batch that leaves a path under the floor also gives back the
+  drivers of that path's side inputs before it gives back the rest by tenths.
+  r33's stage started at +66.1 ps, its SLVT parts took the worst slack to
+  24.95 ps, between the limit (24.9 ps) and the floor (25 ps), and each LVT
+  part then moved paths by a few hundredths of a picosecond through cells on
+  none of their nets, since the timer carries the worst slew of a cell's
+  inputs to its output; read with prints in the stage (r35), the path and
+  load reaches found nothing to give back, and the tenths returned 32,036 of
+  32,046 LVT cells. With the side inputs' drivers in reach the stage keeps
+  44,195 one-step swaps (r33: 25,181), LVT cells fall from 41,491 to 22,477, and idle
+  leakage from 1.025 to 0.802 mW.
 - Pins by interface (r21, r30). Each interface has its own span of its edge
   with bit 0 south. With ``clk`` near the south end of the west edge
   (r21 to r29) the trunk grew to 203 buffers; with the clock and reset span at
@@ -243,22 +255,51 @@ routed netlist.
      - +25.0
      - +9.4
      - views check PASS, detection inputs +55.4 ps at SS (setup 102.8 ps from
-       ``clk``); power 17.528, 3.050, 2.335 mW (idle 13.32%); no sign-off run
-       yet
+       ``clk``); power 17.528, 3.050, 2.335 mW (idle 13.32%)
+   * - r34
+     - the head a36c472 (flow of 601893a) built in a fresh clone from an empty
+       build folder
+     - 1,631
+     - 97,123
+     - +25.0
+     - +9.4
+     - DEF, netlist and parasitics equal to r33's; ``make signoff
+       SIGNOFF_FLAGS=--record``: SIGNOFF PASS and every project check
+       passed; its LVT passes of the threshold-voltage stage gave back 32,036
+       of 32,046 cells, so r35 followed
+   * - r35
+     - r34's build from the threshold-voltage stage on, the side inputs'
+       drivers given back before the tenths (7f70b9d), with prints of each
+       reach
+     - 1,631
+     - 97,123
+     - +25.0
+     - +8.0
+     - LVT cells 41,491 to 22,477; power 17.076, 2.816, 2.110 mW (idle
+       12.35%); views check PASS, detection inputs +41.2 ps
+   * - r36
+     - 3f9b33a built in a fresh clone from an empty build folder
+     - 1,631
+     - 97,123
+     - +25.0
+     - +8.0
+     - release 1.1: DEF, netlist and parasitics equal to r35's; SIGNOFF PASS
+       with ``--record`` and with ``--release``, every project check passed
 
 Release 1.0 against release 1.1
 -------------------------------
 
-Release 1.0 is run r19 and release 1.1 run r32. Timing, IR drop, port skew
+Release 1.0 is run r19 and release 1.1 run r36. Timing, IR drop, port skew
 and utilization are sign-off's, from each release's own run; cells, hold
-buffers and power are the cell report's and ``make power``'s.
+buffers and power are the cell report's and ``make power``'s, from the
+project checks of each release's ``make signoff``.
 
 .. list-table:: Cells by stage (standard cells after each stage)
    :header-rows: 1
 
    * - stage
      - r19
-     - r32
+     - r36
    * - synthesis
      - 83,980
      - 83,980
@@ -273,94 +314,98 @@ buffers and power are the cell report's and ``make power``'s.
      - 95,854
    * - hold
      -
-     - 96,327
+     - 96,646
    * - ECO
      - 106,533
-     - 96,802
+     - 97,123
    * - ECO hold
      -
-     - 96,848
+     - 97,123
 
-By cause in r32's routed block: synthesis 82,046, placer buffering 4,549,
+By cause in r36's routed block: synthesis 82,046, placer buffering 4,549,
 setup buffers 2,418, rebuilt logic 2,144, clock trees 1,962 (``clk`` 1,864,
-``hclk`` 82, SRAM taps 16), hold buffers 1,359, ``scan_en`` tree 1,246, design
-repair and tie cells 661, port buffers 457 and lockup latches 6. The
-standard-cell area is 16,580.6 um2 against 17,429.1 um2.
+``hclk`` 82, SRAM taps 16), hold buffers 1,631, ``scan_en`` tree 1,246, design
+repair and tie cells 664, port buffers 457 and lockup latches 6. The
+standard-cell area is 16,591.9 um2 against 17,429.1 um2.
 
 .. list-table:: Hold buffers by endpoint class
    :header-rows: 1
 
    * - class
      - r19
-     - r32
+     - r36
    * - SRAM inputs
      - 49
-     - 1
+     - 0
    * - scan inputs
      - 2,646
-     - 240
+     - 253
    * - port inputs
      - 540
-     - 90
+     - 239
    * - other
      - 7,977
-     - 1,028
+     - 1,139
    * - all
      - 11,212
-     - 1,359
+     - 1,631
 
-In r32 the hold stage added 1,312 (after removing 839 of earlier stages), the
-ECO's setup session 1 and its FF session 46. Of the "other" class, 480 sit
-between registers under three gates on paths that the hold report estimates
-at 21.9 ps without them, the narrow ends that the repair pads by default (r31
-tried without that padding and was not kept), and 299 behind the stream
-inputs, which need them (-14.1 ps without).
+By stage, r19's came from the tree (5,106), global routing (4,894) and the
+ECO (1,212). In r36 the hold stage added all 1,631, after removing the 839
+that the tree's and global routing's setup repairs had added; the ECO's setup
+and FF sessions added none. Of the "other" class, 480 sit between registers
+under three gates on paths that the hold report estimates at 21.7 ps without
+them, the narrow ends that the repair pads by default (r31 tried without that
+padding and was not kept), and 418 behind the stream inputs, which need them
+(-22.5 ps without). With HB1 alone a stream input's endpoint sits behind 3.2
+hold buffers on average (1.1 in r32 with the larger delay cells).
 
 .. list-table:: Standard-cell power at SS on the routed netlist (mW)
    :header-rows: 1
 
    * - window
      - r19
-     - r32
+     - r36
    * - full load
      - 18.257
-     - 17.071
+     - 17.076
    * - partial
      - 3.408 (18.67%)
-     - 2.819 (16.51%)
+     - 2.816 (16.49%)
    * - idle
      - 2.656 (14.55%)
-     - 2.113 (12.38%)
+     - 2.110 (12.35%)
    * - idle leakage
      - 1.153
-     - 0.806
+     - 0.802
    * - idle ``clk`` trunk repeaters
      - 1.119 (141 cells)
-     - 0.914 (122 cells)
+     - 0.915 (122 cells)
    * - idle clock pins of ungated ``clk`` registers
      - 0.214
-     - 0.199
+     - 0.203
 
 Every pin and every clock pin took its activity from the simulation in each
-window of both runs (410,882 pins and 28,943 clock pins in r32). The largest
-idle terms of r32 are the ``clk`` trunk repeaters (43.2%), the clock pins of
-the ungated registers (9.6%), LVT logic leakage (0.191 mW, 9.0%), the
-``hclk`` trunk repeaters (5.9%) and SLVT logic leakage (5.4%). SLVT cells
-number 1,799 (3,692 in r19), and SLVT register leakage fell from 0.234 to
-0.017 mW.
+window of both runs (411,432 pins and 28,943 clock pins in r36). The largest
+idle terms of r36 are the ``clk`` trunk repeaters (43.4%), the clock pins of
+the ungated registers (9.6%), LVT logic leakage (0.199 mW, 9.4%), the
+``hclk`` trunk repeaters (5.9%) and SLVT logic leakage (0.104 mW, 4.9%).
+SLVT cells number 1,623 (3,692 in r19), and SLVT register leakage fell from
+0.234 to 0.016 mW. Before the threshold-voltage fix (r33, r34) idle leakage
+was 1.025 mW and idle power 13.32% of full load.
 
 .. list-table:: Sign-off's timing, IR drop and port skew
    :header-rows: 1
 
    * - figure
      - r19
-     - r32
+     - r36
    * - setup func SS / TT / FF (ps)
      - +29.1 / +181.3 / +227.6
-     - +25.8 / +157.9 / +234.0
+     - +26.8 / +168.6 / +239.5
    * - setup shift SS / TT / FF (ns)
      - +4.34 / +4.48 / +4.56
-     - +4.43 / +4.56 / +4.64
+     - +4.43 / +4.57 / +4.64
    * - hold SS / TT / FF, both modes (ps)
      - +21.8 / +12.0 / +4.7
      - +22.3 / +13.8 / +8.0
@@ -369,82 +414,90 @@ number 1,799 (3,692 in r19), and SLVT register leakage fell from 0.234 to
      - 1.10% (6.9 mV) / 1.15% (7.2 mV)
    * - port registers from the mean, SS / TT / FF (ps)
      - 45.2 / 43.1 / 42.6
-     - 21.4 / 18.1 / 15.7
+     - 22.2 / 19.0 / 17.3
    * - utilization after routing
      - 68.5%
-     - 66.4%
+     - 66.5%
 
 .. list-table:: Port paths: worst setup slack at SS and hold slack at FF (ps, ``make port-report``)
    :header-rows: 1
 
    * - interface
      - r19 setup
-     - r32 setup
+     - r36 setup
      - r19 hold
-     - r32 hold
+     - r36 hold
    * - stream in
      - +74.1
-     - +22.5
+     - +28.0
      - +25.1
-     - +21.8
+     - +15.7
    * - stream out
      - +46.7
-     - +29.3
+     - +28.2
      - +31.0
-     - +23.8
+     - +20.0
    * - result
      - +52.8
-     - +128.0
+     - +141.0
      - +25.1
-     - +32.6
+     - +20.0
    * - AHB
      - +538.9
-     - +626.9
+     - +675.9
      - +40.7
-     - +19.6
+     - +20.3
    * - interrupt
      - +994.3
-     - +1,065.8
+     - +1,073.3
      - +115.2
-     - +80.6
+     - +77.9
    * - scan
      - +120.2
-     - +35.7
+     - +36.9
      - +34.6
-     - +25.3
+     - +20.4
 
-The stream inputs now hold the block's worst setup path at SS
-(``s_axis_tdata[45]`` into ``u_ingest``), and the stream and AHB paths lost
-setup and hold slack against r19 while keeping both positive. The clock report
-of r32 puts every port register within 20.1 ps of the mean arrival at SS and
-14.9 ps at FF (r19: 32.0 and 31.8 ps), so the plan's 30 ps is met and the
+The stream inputs hold the block's worst setup paths at SS after the lanes'
+(``s_axis_tdata[45]`` into ``u_ingest``), and the stream, AHB and scan paths
+lost setup or hold slack against r19 while keeping both positive; the port
+paths' hold at FF is lower in r36 than in r34 (stream inputs +30.8 ps), whose
+threshold-voltage stage had swapped fewer cells. The clock report of r36
+puts every port register within 21.9 ps of the mean arrival at SS and
+16.3 ps at FF (r19: 32.0 and 31.8 ps), so the plan's 30 ps is met and the
 pending row ``port_register_spread`` is closed. Clock arrivals at the
-registers spread over 43.6 ps at SS and 34.1 ps at FF (r19: 106.5 and
+registers spread over 46.3 ps at SS and 38.9 ps at FF (r19: 106.5 and
 75.5 ps).
 
-The layout stages took 11.6 minutes in the release's clean build (synthesis
-20 s, placement 57 s, tree 258 s, global routing 85 s, hold 18 s, routing 39 s,
-ECO 119 s, ECO hold 28 s, threshold voltages 42 s, final 19 s) against 22.6
-minutes for r19 (tree 423 s, global routing 149 s, routing 120 s, ECO 577 s),
-whose ECO spent most of its time routing the hold buffers that it added. CI,
-which runs these stages, took 36 minutes on release 1.0; its time on this
-release was not measured in this session.
+CI, which runs every layout stage to the GDS beside the function checks,
+took 1,259 s (21.0 minutes) on a36c472, whose flow differs from the release's
+only in the threshold-voltage stage's give-back; release 1.0's took 36
+minutes. CI's time on the release commit is read at the stop that lands it. In r34's clean build the layout stages took 9.9 minutes
+(synthesis 17 s, placement 41 s, tree 183 s, global routing 64 s, hold 12 s,
+routing 35 s, ECO 121 s, ECO hold 21 s, threshold voltages 77 s, final 16 s)
+against 22.6 minutes for r19 (tree 423 s, global routing 149 s, routing
+120 s, ECO 577 s), whose ECO spent most of its time routing the hold buffers
+that it added. r36's clean build took 13.2 minutes while another sign-off ran
+beside it.
 
 Not checked or still weak
 -------------------------
 
-- The hold stage's delay cells at the stream inputs cost the SS model of r32
-  up to 160.2 ps of input setup (51.0 ps in r19), and the views check failed
-  the detection inputs' budget by 2.6 ps. With HB1 alone (r33) the margin is
-  +55.4 ps and the power targets hold (idle 13.32%), but r33 has had no
-  sign-off run.
-
+- The hold stage's larger delay cells at the stream inputs cost the SS model
+  of r32 up to 160.2 ps of input setup (51.0 ps in r19), and the views check
+  failed the detection inputs' budget by 2.6 ps. With HB1 alone the worst
+  margin is +55.4 ps in r34 and +41.2 ps in r36, whose threshold-voltage
+  stage slows more cells on those paths.
 - The hold report's count of unneeded buffers is an estimate that leaves the
-  wire changes out. By it, r32 still holds about 1,150 hold buffers that FF
-  timing on its extraction would not need (floor 5 ps).
+  wire changes out. By it, r36 still holds about 1,200 hold buffers that FF
+  timing on its extraction would not need (1,198 at a floor of 5 ps).
 - The tree stage's setup repair adds hold buffers of its own under the
   estimate; the hold stage now removes them, but its repair still pads narrow
   ends.
 - The ECO's FF session has no slew bound on the HB cells that it adds
-  (r31 showed what that costs when it adds many; r32's session added 46).
+  (r31 showed what that costs when it adds many; r36's session added none).
 - The SRAM lead is computed on placement estimates at the tree stage.
+- The threshold-voltage stage's SLVT parts can take the worst slack to within
+  0.1 ps of the floor, and the LVT parts then keep only what the path, load
+  and side-input reaches give back; r36's LVT parts still returned 9,203 of
+  33,464 cells, most of them in the lowest band (35 ps and up).

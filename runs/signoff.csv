@@ -5,17 +5,17 @@ monoceros,bench_n256_frame_cycles,4166
 monoceros,bench_n256_partial_cycles,1058
 monoceros,bench_n256_partial_formula_cycles,1024
 monoceros,bench_turnaround_cycles,74
-monoceros,cell_area_um2,17429.1
+monoceros,cell_area_um2,16591.9
 monoceros,core_area_um2,41972.7
 monoceros,die_area_um2,44396.5
 monoceros,die_aspect_ratio,5
 monoceros,excepted_endpoints,22893
 monoceros,exceptions,23
-monoceros,hold_slack_ns,0.004734
+monoceros,hold_slack_ns,0.007999
 monoceros,max_delays_ns,13.452
 monoceros,period_ns,0.952
-monoceros,power_mw,112.49
-monoceros,setup_slack_ns,0.029105
+monoceros,power_mw,111.365
+monoceros,setup_slack_ns,0.026763
 monoceros,synth_cells,83980
 monoceros,timed_endpoints,94606
-monoceros,wire_length_um,747806
+monoceros,wire_length_um,743559
