@@ -138,7 +138,7 @@ from run r30's. It was not released, because one project check failed on it
 (the views check's budget of the detection inputs).
 
 Candidate r32: sign-off of ``make signoff SIGNOFF_FLAGS=--record``
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/monoceros.toml -j 8 --record``, the check lines and the
 verdict; it wrote run r32's figures to ``runs/signoff.csv`` of that clone::
