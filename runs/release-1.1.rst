@@ -57,7 +57,7 @@ Project checks of the same run
 ------------------------------
 
 Lines of the project checks that followed it. Each check's fault case also
-failed, as it must, ``make equiv-final`` ended in exit 0 with eqcheck's
+failed, as it must, ``make equiv-final`` ended in exit 0 with the equivalence checker's
 verdict EQUIVALENT, and make reported no failed target::
 
     floorplan check: passed
@@ -183,7 +183,7 @@ Candidate r32: project checks of the same run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Lines of the project checks that followed it (each check's fault case also
-failed, as it must, and ``make equiv-final`` ended in exit 0 with eqcheck's
+failed, as it must, and ``make equiv-final`` ended in exit 0 with the equivalence checker's
 verdict EQUIVALENT)::
 
     floorplan check: passed
