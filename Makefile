@@ -1,5 +1,13 @@
 TOP := monoceros
-BUILD_DIR ?= build/$(TOP)
+# speed grade: empty for the 1.05 GHz grade, the default and release 1.1's build, or 1200 for the 1.2 GHz
+# grade; each grade has its own build folder and sign-off configuration, and the constraints and the flow
+# read it from the environment
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+export GRADE
+# the grade's core period, for the simulations that measure power at it; the constraints hold their own copy
+CORE_PERIOD_NS := $(if $(filter 1200,$(GRADE)),0.833,0.952)
+BUILD_DIR ?= build/$(TOP)$(GRADE_SUFFIX)
 SDC := constraints/func.sdc
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null || ls rtl/*.sv)
 
@@ -128,14 +136,14 @@ equiv-final: final
 	EQUIV_NETLIST=$(BUILD_DIR)/final.v EQUIV_REMOVE_PORTS=scan_out $(equiv_command)
 
 # sign-off checks run in CI
-SIGNOFF_CONFIG := signoff/monoceros.toml
-SIGNOFF_OUT := build/signoff
+SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
+SIGNOFF_OUT := build/signoff$(GRADE_SUFFIX)
 # --record renews runs/signoff.csv, and --release judges the release bars as well
 SIGNOFF_FLAGS ?=
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 FUNCTION_JOBS ?= 6
 
-.PHONY: function early ci ci-layout
+.PHONY: function early ci ci-layout ci-layout-1200
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(FUNCTION_JOBS) --out $(SIGNOFF_OUT)/function
@@ -143,10 +151,21 @@ function:
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/place.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
 
-# the whole sign-off outside CI: every stage to the GDS, the command on the result, and the project's own
-# checks, which all run even where one fails
-.PHONY: signoff
-signoff: final views
+# a grade's make in an environment of its own, because the folders above are exported to the stages
+grade_make = env -u BUILD_DIR -u POWER_DIR -u LAYOUT_DB -u LAYOUT_SPEF $(MAKE) GRADE=$(1)
+
+# the whole sign-off outside CI, both grades side by side: every stage to the GDS, the command on the
+# result, and the project's own checks, which all run even where one fails
+.PHONY: signoff signoff-grade
+signoff:
+	@mkdir -p build; echo "signoff: both grades side by side, logs in build/signoff_grade.log and build/signoff_grade_1200.log"
+	@status=0; \
+	$(call grade_make,) signoff-grade > build/signoff_grade.log 2>&1 & standard=$$!; \
+	$(call grade_make,1200) signoff-grade > build/signoff_grade_1200.log 2>&1 & fast=$$!; \
+	wait $$standard || status=1; wait $$fast || status=1; \
+	cat build/signoff_grade.log build/signoff_grade_1200.log; exit $$status
+
+signoff-grade: final views
 	@status=0; \
 	$(MAKE) -j 3 power-activity > $(BUILD_DIR)/power_activity.log 2>&1 & activity=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
@@ -157,9 +176,12 @@ signoff: final views
 
 # the function checks run beside the layout, which keeps its own thread count
 ci:
-	$(MAKE) -j 2 function ci-layout
+	$(MAKE) -j 3 function ci-layout ci-layout-1200
 
 ci-layout: ci-flow early equiv-final
+
+ci-layout-1200:
+	$(call grade_make,1200) ci-layout
 
 # layout picture for the README from the routed DEF: macros, cell density, the clock trunks over the faint
 # clock leaves, and the M7 to M9 straps drawn faintly

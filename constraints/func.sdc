@@ -1,6 +1,22 @@
 source /opt/signoff/sdc.tcl
 
-set core_period 952
+# speed grades: the core period and the budgets of the core-clock ports, which keep the neighbours' shares
+# of the period; the 1.05 GHz grade by default, the 1.2 GHz grade with GRADE=1200 in the environment
+# (the flow's make variable and the grade's sign-off configuration set it)
+set grade [expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}]
+switch -- $grade {
+  "" {
+    set core_period 952
+    set core_input_budget 430
+    set core_output_budget 380
+  }
+  1200 {
+    set core_period 833
+    set core_input_budget 377
+    set core_output_budget 333
+  }
+  default { error "func.sdc: unknown speed grade '$grade'" }
+}
 set fabric_period 2500
 
 # core clock
@@ -36,9 +52,9 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set core_ports [at_mean_arrival clk]
 set stream_inputs [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready res_ready}]
 set stream_outputs [get_ports {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast res_data* res_valid}]
-set_input_delay {*}$core_ports -max 430 $stream_inputs
+set_input_delay {*}$core_ports -max $core_input_budget $stream_inputs
 set_input_delay {*}$core_ports -min 0 $stream_inputs
-set_output_delay {*}$core_ports -max 380 $stream_outputs
+set_output_delay {*}$core_ports -max $core_output_budget $stream_outputs
 set_output_delay {*}$core_ports -min 0 $stream_outputs
 
 # AHB-Lite slave and interrupt
@@ -89,9 +105,9 @@ set_false_path -hold -from [held_registers clk] -to [get_clocks hclk]
 # the scan ports are core-clock ports, so they take the detection and point budgets
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$core_ports -max 430 $scan_inputs
+set_input_delay {*}$core_ports -max $core_input_budget $scan_inputs
 set_input_delay {*}$core_ports -min 0 $scan_inputs
-set_output_delay {*}$core_ports -max 380 $scan_outputs
+set_output_delay {*}$core_ports -max $core_output_budget $scan_outputs
 set_output_delay {*}$core_ports -min 0 $scan_outputs
 # with scan_en low every scan flop takes D, so a path into SI carries no data here, and where a chain
 # passes between the clocks it is a crossing; every such path from a register is bounded by one core

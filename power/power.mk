@@ -1,4 +1,4 @@
-POWER_DIR ?= build/power
+POWER_DIR ?= build/power$(GRADE_SUFFIX)
 POWER_RTL_DIR ?= $(POWER_DIR)/rtl
 LAYOUT_DB ?= $(BUILD_DIR)/final.odb
 LAYOUT_SPEF ?= $(BUILD_DIR)/final.spef
@@ -55,7 +55,7 @@ WINDOW_idle := +quiet_cycles=100 +window_cycles=2000
 define activity_run
 	@rm -f $(2)/$(3).saif $(2)/$(3).saif.window
 	@start=$$(date +%s); \
-	$(1) +test=$(3) $(WINDOW_$(3)) +activity=$(2)/$(3).saif > $(2)/$(3).log 2>&1 || { tail -n 20 $(2)/$(3).log; exit 1; }; \
+	$(1) +test=$(3) $(WINDOW_$(3)) +period_ns=$(CORE_PERIOD_NS) +activity=$(2)/$(3).saif > $(2)/$(3).log 2>&1 || { tail -n 20 $(2)/$(3).log; exit 1; }; \
 	echo "$(3) in $(2): simulated in $$(( $$(date +%s) - start )) s"
 	@test -f $(2)/$(3).saif.window || { echo "$(3): the activity window never closed"; exit 1; }
 	@grep '^ACTIVITY' $(2)/$(3).log

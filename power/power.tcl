@@ -33,7 +33,9 @@ if {$activity_source ni {netlist rtl}} {
 set annotation_limit 0.95
 
 # SRAM access power from the limits file
-set limits_file [file join [file dirname [info script]] .. signoff monoceros.limits.toml]
+# the grade's own limits file, though both grades give the SRAM the same figure
+set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set limits_file [file join [file dirname [info script]] .. signoff monoceros${grade_suffix}.limits.toml]
 set input [open $limits_file]
 set limits_text [read $input]
 close $input

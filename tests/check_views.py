@@ -336,7 +336,10 @@ def read_liberty(path):
 def read_config(path):
     config = tomllib.loads(Path(path).read_text())
     merged = {"timing": {"clock": [], "port": []}, "allow": []}
-    for part in [config] + [tomllib.loads(Path(name).read_text()) for name in [config.get("include")] if name]:
+    includes = config.get("include") or []
+    if isinstance(includes, str):
+        includes = [includes]
+    for part in [config] + [tomllib.loads(Path(name).read_text()) for name in includes]:
         merged["timing"]["clock"] += part.get("timing", {}).get("clock", [])
         merged["timing"]["port"] += part.get("timing", {}).get("port", [])
         merged["allow"] += part.get("allow", [])

@@ -1,4 +1,4 @@
-SIM_DIR ?= build/sim
+SIM_DIR ?= build/sim$(GRADE_SUFFIX)
 SIM_TIMEOUT ?= 900
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CELL_MODELS = $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v))
