@@ -306,3 +306,13 @@ cell-report-fault:
 	fi
 	@grep '^FAIL missing .*/cts.def' $(CELL_REPORT_DIR)/fault/missing.log
 	@echo "cell report failed on the swapped and the missing DEF, as it must"
+
+# worst setup path of each class of paths at SS, with its stages, wire share and threshold voltages, and the
+# slack that LVT or SLVT cells on it would give; it runs no stage
+PATH_CLASSES_LOG ?= $(BUILD_DIR)/path_classes.log
+
+.PHONY: path-classes
+path-classes:
+	@status=0; $(call pnr_command,flow/path_classes.tcl) > $(PATH_CLASSES_LOG) 2>&1 || status=1; \
+	if grep -q '^path classes:' $(PATH_CLASSES_LOG); then sed -n '/^path classes:/,$$p' $(PATH_CLASSES_LOG); else tail -n 20 $(PATH_CLASSES_LOG); fi; \
+	if grep -q '^FAIL' $(PATH_CLASSES_LOG); then status=1; fi; exit $$status
