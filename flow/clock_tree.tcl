@@ -59,11 +59,13 @@ proc port_register_pins {block inputs outputs} {
 
 # the leaf buffer feeding a clock pin takes its input one buffer further up, and a gated register is
 # pulled by its gate's clock pin; returns the buffer moved and the two nets whose loads changed
-proc pull_up {pin} {
+# a net that already drives max_loads cells takes no more, because in run r37 two rounds of pulls hung 18
+# leaf buffers on one gate's output, whose routed slew of 109 ps then clocked its registers 43 ps late
+proc pull_up {pin {max_loads 1000}} {
   set driver [net_driver [$pin getNet]]
   if {$driver eq ""} { return {} }
   set master [[$driver getMaster] getName]
-  if {[string match ICG* $master]} { return [pull_up [$driver findITerm CLK]] }
+  if {[string match ICG* $master]} { return [pull_up [$driver findITerm CLK] $max_loads] }
   if {![string match BUF* $master]} { return {} }
   set input [$driver findITerm A]
   set lower [$input getNet]
@@ -71,6 +73,8 @@ proc pull_up {pin} {
   if {$upper eq ""} { return {} }
   if {![string match BUF* [[$upper getMaster] getName]]} { return {} }
   set target [[$upper findITerm A] getNet]
+  set loads [llength [lmap iterm [$target getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+  if {$loads >= $max_loads} { return {} }
   $input disconnect
   $input connect $target
   list $driver $lower $target

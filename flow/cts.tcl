@@ -161,7 +161,7 @@ for {set round 0} {$round < 4} {incr round} {
     if {[middle_arrival $name/CLK slow] - $mean <= $port_register_late} { continue }
     set leaf [[$pin getNet] getName]
     if {[dict exists $pulled $leaf]} { continue }
-    set moved [pull_up $pin]
+    set moved [pull_up $pin $port_pull_loads]
     if {[llength $moved]} { dict set pulled $leaf [[lindex $moved 0] getName] }
   }
   puts "cts: [dict size $pulled] leaves of port registers pulled up in round $round"

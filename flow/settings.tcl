@@ -54,5 +54,6 @@ set sram_buffer_delay 35
 set sram_tap_cost 0.5
 set sram_clock_tolerance 15
 set port_register_late 15
+set port_pull_loads 8
 set port_inputs {s_axis_tdata* s_axis_tvalid s_axis_tlast m_axis_tready res_ready scan_in*}
 set port_outputs {s_axis_tready m_axis_tdata* m_axis_tvalid m_axis_tlast res_data* res_valid scan_out*}
