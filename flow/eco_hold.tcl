@@ -26,6 +26,10 @@ report_worst_slack -min -digits 1 > $report
 # the fractional-drive rule of the other stages is for long nets, and these drive one short net
 set_dont_use [get_lib_cells BUF*]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
+# a hold cell on a port net delays every path from the port, so at the 1.2 GHz grade, where the repair
+# at the fast corner alone took the detection inputs 15 ps past their budget at SS in run r41, the port nets
+# take none and the repair pads the short branches behind the port buffers
+if {$hold_free_port_nets} { set_dont_touch [get_nets -of_objects [get_ports $port_inputs]] }
 repair_routed $eco_setup_margin $eco_hold_margin $build/eco_hold_drc.rpt
 set markers [mend_route_markers]
 puts "eco_hold: $markers router markers left"

@@ -60,6 +60,10 @@ unset_dont_use [get_lib_cells HB1xp67_ASAP7_75t_R]
 # the fast corner under hold_cell_slew, about 100 ps at SS for these cells; on run r23 an unbounded one drove
 # a 12.8 fF net with a 293 ps slew at SS and took 330 ps from a late path
 set_max_transition $hold_cell_slew [current_design]
+# a hold cell on a port net delays every path from the port, so at the 1.2 GHz grade, where the repair
+# at the fast corner alone took the detection inputs 15 ps past their budget at SS in run r41, the port nets
+# take none and the repair pads the short branches behind the port buffers
+if {$hold_free_port_nets} { set_dont_touch [get_nets -of_objects [get_ports $port_inputs]] }
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_stage_margin
 detailed_placement

@@ -8,6 +8,8 @@ set recover_setup_margin 25
 # and sign-off read r19 0.5 ps below the extraction
 set hold_stage_margin 5
 set hold_cell_slew 40
+# the 1.2 GHz grade's stream inputs keep their port nets free of hold cells
+set hold_free_port_nets [expr {$grade eq "1200"}]
 
 # routed repair
 # rounds of port-register correction on the extracted wires; a gated group moves one buffer level a round
