@@ -154,25 +154,31 @@ early: place
 # a grade's make in an environment of its own, because the folders above are exported to the stages
 grade_make = env -u BUILD_DIR -u POWER_DIR -u LAYOUT_DB -u LAYOUT_SPEF $(MAKE) GRADE=$(1)
 
-# the whole sign-off outside CI, both grades side by side: every stage to the GDS, the command on the
-# result, and the project's own checks, which all run even where one fails
-.PHONY: signoff signoff-grade
+# the whole sign-off outside CI, for both grades: every stage to the GDS, the command on the result, and the
+# project's own checks, which all run even where one fails; one grade's sign-off runs at a time, because a
+# run takes most of the machine's memory, and the 1.05 GHz grade's project checks run beside the 1.2 GHz
+# grade's sign-off
+.PHONY: signoff signoff-run signoff-checks
 signoff:
-	@mkdir -p build; echo "signoff: both grades side by side, logs in build/signoff_grade.log and build/signoff_grade_1200.log"
+	@mkdir -p build
 	@status=0; \
-	$(call grade_make,) signoff-grade > build/signoff_grade.log 2>&1 & standard=$$!; \
-	$(call grade_make,1200) signoff-grade > build/signoff_grade_1200.log 2>&1 & fast=$$!; \
-	wait $$standard || status=1; wait $$fast || status=1; \
-	cat build/signoff_grade.log build/signoff_grade_1200.log; exit $$status
+	$(call grade_make,) signoff-run || status=1; \
+	$(call grade_make,) signoff-checks > build/signoff_checks.log 2>&1 & checks=$$!; \
+	$(call grade_make,1200) signoff-run || status=1; \
+	wait $$checks || status=1; cat build/signoff_checks.log; \
+	$(call grade_make,1200) signoff-checks || status=1; \
+	exit $$status
 
-signoff-grade: final views
+signoff-run: final views
 	@status=0; \
 	$(MAKE) -j 3 power-activity > $(BUILD_DIR)/power_activity.log 2>&1 & activity=$$!; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	wait $$activity || { tail -n 20 $(BUILD_DIR)/power_activity.log; status=1; }; \
-	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault \
-	  check-views check-views-fault cell-report cell-report-fault paths-report || status=1; \
 	exit $$status
+
+signoff-checks: final views
+	$(MAKE) -k ci-flow equiv-final power-checks power-faults utilization-place clock-report clock-report-fault \
+	  check-views check-views-fault cell-report cell-report-fault paths-report
 
 # the function checks run beside the layout, which keeps its own thread count
 ci:
