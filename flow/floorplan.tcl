@@ -194,10 +194,6 @@ foreach {edge groups} $interfaces {
 }
 place_pins -hor_layers $pin_layers -ver_layers M5 -exclude top:* -exclude bottom:* \
   -exclude left:[format "%.3f" $mouth_top]-$die_uy -exclude right:[format "%.3f" $mouth_top]-$die_uy
-foreach {name layer centre} $held_pins {
-  place_pin -pin_name $name -layer $layer -location [list 0.042 $centre] -pin_size {0.084 0.024}
-  foreach bpin [[[ord::get_db_block] findBTerm $name] getBPins] { $bpin setPlacementStatus PLACED }
-}
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \

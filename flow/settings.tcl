@@ -17,9 +17,6 @@ set macro_halo_y 1.08
 set mouth_depth 5.4
 set pin_layers {M4 M6}
 set west_ports {clk rst_n s_axis_* test_mode scan_en scan_in* scan_out*}
-# the 1.2 GHz grade keeps the 1.05 GHz grade's clock and reset pins, which the pin placer would put
-# elsewhere in their span for its netlist: name, layer and centre on the west edge in um
-set held_pins [expr {$grade eq "1200" ? {clk M4 26.508 rst_n M4 26.412} : {}}]
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
