@@ -16,11 +16,23 @@ set hold_free_port_nets [expr {$grade eq "1200"}]
 set port_register_rounds 6
 set eco_setup_margin 5
 set eco_hold_margin 1
+# at the 1.2 GHz grade, hold cells that leave this much hold slack beyond their own delay at the fast corner
+# come out before the last hold repair, which then keeps 5 ps, because the threshold-voltage stage after it
+# took the hold of run r46's input registers from 2.2 to 0.1 ps
+set hold_trim [expr {$grade eq "1200"}]
+set hold_trim_margin 5
+if {$hold_trim} { set eco_hold_margin 5 }
 
 # threshold voltages after routing
 # setup slack, in ps, above which SLVT cells try their LVT twin, batch by batch, and the slack that they keep
 set vt_swap_thresholds {300 200 140 100 70 50 35}
 set vt_slack_floor 25
+# the 1.2 GHz grade keeps 15 ps, because its SLVT cells on paths with 15 to 35 ps to spare took its idle
+# power past 14% of the full load in run r39
+if {$grade eq "1200"} {
+  set vt_swap_thresholds {300 200 140 100 70 50 35 25}
+  set vt_slack_floor 15
+}
 set vt_swap_parts 4
 # the libraries' max_transition, in ps, and the share of it from which a driver takes its faster twin
 set slew_limit 320
