@@ -156,17 +156,17 @@ grade_make = env -u BUILD_DIR -u POWER_DIR -u LAYOUT_DB -u LAYOUT_SPEF $(MAKE) G
 
 # the whole sign-off outside CI, for both grades: every stage to the GDS, the command on the result, and the
 # project's own checks, which all run even where one fails; one grade's sign-off runs at a time, because a
-# run takes most of the machine's memory, and the 1.05 GHz grade's project checks run beside the 1.2 GHz
+# run takes most of the machine's memory, and the 1.2 GHz grade's project checks run beside the 1.05 GHz
 # grade's sign-off
 .PHONY: signoff signoff-run signoff-checks
 signoff:
 	@mkdir -p build
 	@status=0; \
-	$(call grade_make,) signoff-run || status=1; \
-	$(call grade_make,) signoff-checks > build/signoff_checks.log 2>&1 & checks=$$!; \
 	$(call grade_make,1200) signoff-run || status=1; \
-	wait $$checks || status=1; cat build/signoff_checks.log; \
-	$(call grade_make,1200) signoff-checks || status=1; \
+	$(call grade_make,1200) signoff-checks > build/signoff_checks_1200.log 2>&1 & checks=$$!; \
+	$(call grade_make,) signoff-run || status=1; \
+	wait $$checks || status=1; cat build/signoff_checks_1200.log; \
+	$(call grade_make,) signoff-checks || status=1; \
 	exit $$status
 
 signoff-run: final views
