@@ -139,7 +139,8 @@ foreach bterm [$block getBTerms] {
 if {!$supply_pins} { fail "no supply pins" }
 
 # scan chains
-# repair may have put buffers or inverters into a chain, so the trace passes through them
+# repair may have put buffers or inverters into a chain, clock inverters among them (CKINVDCx20 in the
+# 1.2 GHz grade), so the trace passes through them
 proc chain_loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -151,7 +152,7 @@ proc chain_loads {net} {
       lappend found $inst
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found $inst
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[chain_loads [$output getNet]]
@@ -166,7 +167,7 @@ proc reaches_port {net bterm} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { continue }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { continue }
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet] $bterm]} { return 1 }
     }
