@@ -154,25 +154,27 @@ early: place
 # a grade's make in an environment of its own, because the folders above are exported to the stages
 grade_make = env -u BUILD_DIR -u POWER_DIR -u LAYOUT_DB -u LAYOUT_SPEF $(MAKE) GRADE=$(1)
 
-# the whole sign-off outside CI, for both grades: every stage to the GDS, the command on the result, and the
-# project's own checks, which all run even where one fails; one grade's sign-off runs at a time, because a
-# run takes most of the machine's memory, and the 1.2 GHz grade's project checks run beside the 1.05 GHz
-# grade's sign-off
+# the whole sign-off outside CI, for both grades side by side: every stage to the GDS, the command on the
+# result, and the project's own checks, which all run even where one fails; a whole run at 8 jobs takes most
+# of the machine's memory, so the two runs take 4 jobs each
+SIGNOFF_JOBS ?= $(THREADS)
+
 .PHONY: signoff signoff-run signoff-checks
 signoff:
 	@mkdir -p build
 	@status=0; \
-	$(call grade_make,1200) signoff-run || status=1; \
-	$(call grade_make,1200) signoff-checks > build/signoff_checks_1200.log 2>&1 & checks=$$!; \
-	$(call grade_make,) signoff-run || status=1; \
-	wait $$checks || status=1; cat build/signoff_checks_1200.log; \
+	$(call grade_make,1200) signoff-run SIGNOFF_JOBS=4 > build/signoff_run_1200.log 2>&1 & fast=$$!; \
+	$(call grade_make,) signoff-run SIGNOFF_JOBS=4 || status=1; \
+	wait $$fast || status=1; cat build/signoff_run_1200.log; \
+	$(call grade_make,1200) signoff-checks > build/signoff_checks_1200.log 2>&1 & fast=$$!; \
 	$(call grade_make,) signoff-checks || status=1; \
+	wait $$fast || status=1; cat build/signoff_checks_1200.log; \
 	exit $$status
 
 signoff-run: final views
 	@status=0; \
 	$(MAKE) -j 3 power-activity > $(BUILD_DIR)/power_activity.log 2>&1 & activity=$$!; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/full || status=1; \
 	wait $$activity || { tail -n 20 $(BUILD_DIR)/power_activity.log; status=1; }; \
 	exit $$status
 
