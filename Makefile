@@ -194,7 +194,7 @@ ci-layout-1200:
 # layout picture for the README from the routed DEF: macros, cell density, the clock trunks over the faint
 # clock leaves, and the M7 to M9 straps drawn faintly
 picture: final
-	python3 flow/picture.py $(BUILD_DIR)/final.def doc/images/routed.png
+	python3 flow/picture.py $(BUILD_DIR)/final.def doc/images/routed$(GRADE_SUFFIX).png
 
 # hand-off views of the routed block, each corner and each mode in a session of its own
 # the committed copies in views/ are refreshed from build/monoceros/views by hand, never by this target, so
