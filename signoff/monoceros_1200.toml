@@ -17,6 +17,10 @@ name = "shift"
 sdc = ["constraints/shift.sdc"]
 vars = { GRADE = "1200" }
 
+# the workload whose activity gives the power runs the bench's core clock at the grade's period
+[power]
+workload = "test=workload +period_ns=0.833"
+
 # scan ports are core-clock ports in the functional mode and take the detection and point budgets, which
 # keep the neighbours' shares of the period
 [[timing.port]]
