@@ -1,7 +1,8 @@
 Monoceros-EME interface
 =======================
 
-The block has two clock domains. The core clock ``clk`` (1.05 GHz) runs the
+The block has two clock domains. The core clock ``clk`` (1.05 GHz, or 1.2 GHz
+in the faster speed grade) runs the
 streams and all processing. The fabric clock ``hclk`` (400 MHz, asynchronous)
 runs the AHB-Lite slave and the configuration registers. The data formats on
 the streams are in the specification.

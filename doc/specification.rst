@@ -11,7 +11,9 @@ scores all of them against the frame, refines the best by iteratively
 reweighted least squares, labels every point and shifts the two previous frames
 of static points by the sensor's displacement.
 
-The block is one flat hard macro, ``monoceros``, on ASAP7 at 1.05 GHz. Ports,
+The block is one flat hard macro, ``monoceros``, on ASAP7, in two speed
+grades of the same RTL and outline: 1.05 GHz, the default build, and 1.2 GHz
+(``GRADE=1200``). Ports,
 registers and reset behaviour are in the interface description. This document
 gives every rule that the reference model and the testbench need.
 
@@ -556,6 +558,16 @@ for 23,619 pins) are the other large additions. The cell report (``make
 cell-report``) and the hold report (``make hold-report``) give these figures
 for any built run.
 
+The 1.2 GHz grade's synthesis gives 85,522 standard cells, and its routed
+block (run r47) holds 100,937 standard cells and the same 2,563 tap cells.
+Against the 1.05 GHz grade (run r36) it holds more cells of the setup
+repairs, 4,853 buffers and 3,899 cells of rebuilt logic against 2,418 and
+2,144, and 4,375 SLVT cells against 1,623. It holds 1,234 hold buffers, at SRAM inputs 4, scan
+inputs 216, port inputs 254 and other endpoints 760. Its last hold stage
+takes out the hold stage's cells that leave 5 ps of hold slack beyond their
+own delay at FF (904 of 1,311), and its repair to a 5 ps margin then adds
+809, mostly one in front of an endpoint.
+
 Floorplan
 ---------
 
@@ -675,5 +687,17 @@ from the extraction (0.5 ps on run r19). It uses the smallest RVT delay cell
 run r32, put up to 104 ps at SS in front of a stream input's port buffer.
 After routing, the ECO repairs setup at SS
 alone and then hold at FF alone, to a margin of 1 ps.
+
+The 1.2 GHz grade (``GRADE=1200``) differs from this in four settings of the
+flow, each named with the run that called for it in the grade's run record.
+A port register's leaf is pulled up only onto a tree net that drives fewer
+than eight cells, in both grades (the 1.05 GHz grade never reaches the
+bound). The hold repairs leave the core-clock input ports' nets alone and pad
+the branches behind the port buffers. After routing, the last hold stage
+takes out every hold cell that leaves 5 ps of hold slack at FF beyond its own
+delay, routes the rejoined nets again and repairs the rest to 5 ps. The
+threshold-voltage stage keeps 15 ps of setup slack instead of 25 ps. The
+tree itself is built with the same settings, and the port registers keep the
+same 30 ps target.
 
 Each port has a buffer, and ``scan_en`` has a buffer tree.
