@@ -292,10 +292,120 @@ gcell edges over their adjusted capacity at global routing.
      - as r32
      - 0 router markers, deck clean
      - 16,591.9 standard cells
+   * - r37
+     - working tree before fe1c143, 1.2 GHz grade (``GRADE=1200``): the flow of 3f9b33a with the 833 ps constraints
+     - GDS; route check failed at SS (detection input); clock report failed (port register +42.7 ps)
+     - -1.9 (route check)
+     - -1.9
+     - +7.4 at FF (route check)
+     - 120 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 17,107.7 standard cells
+   * - r38
+     - working tree before fe1c143, 1.05 GHz grade, clean build with the grade-aware constraints
+     - GDS; synthesized netlist, routed netlist and DEF equal to r36's
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - 16,591.9 standard cells
+   * - r39
+     - working tree before 1b08f10, 1.2 GHz grade: a port register's leaf is pulled only onto a net with fewer than eight loads
+     - GDS; route check passed; sign-off ``--only slack,electrical,clocks,sdc,constrained,exceptions`` passed; idle power 14.16%
+     - +25.0 (sign-off)
+     - 0
+     - +8.8 (sign-off)
+     - 127 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 17,047.3 standard cells
+   * - r40
+     - as r39, 1.05 GHz grade
+     - GDS; DEF and routed netlist equal to r36's
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - 16,591.9 standard cells
+   * - r41
+     - working tree before d034b65, 1.2 GHz grade: ``clk`` and ``rst_n`` held at release 1.1's spots
+     - GDS; route check failed at SS (detection input behind five hold cells)
+     - -14.8 (route check)
+     - -84.3
+     - +7.5 at FF (route check)
+     - 301 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 17,074.8 standard cells
+   * - r42
+     - as r41, 1.05 GHz grade
+     - GDS; DEF and routed netlist equal to r36's
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - 16,591.9 standard cells
+   * - r43
+     - working tree before cb65d0b, 1.2 GHz grade: the input ports' nets kept from the hold repairs
+     - GDS; route check failed at SS (detection input)
+     - -8.6 (route check)
+     - -45.2
+     - +7.9 at FF (route check)
+     - 301 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 17,063.3 standard cells
+   * - r44
+     - working tree before 422efe6, 1.2 GHz grade: surplus hold cells taken out after routing, threshold-voltage floor 15 ps
+     - GDS; route check and views check passed, abstract equal to release 1.1's; power check failed (idle 16.78%, 231 ``clk`` trunk repeaters)
+     - +14.9 (route check)
+     - 0
+     - +5.6 at FF (route check)
+     - 301 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 16,976.3 standard cells
+   * - r45
+     - working tree before cb65d0b, 1.05 GHz grade
+     - GDS; DEF and routed netlist equal to r36's
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - as r36
+     - 16,591.9 standard cells
+   * - r46
+     - working tree before 422efe6, 1.2 GHz grade: as r44 with the pins left to the pin placer
+     - GDS; route check passed, hold at FF only +0.1 ps; idle power 13.79%
+     - +12.5 (route check)
+     - 0
+     - +0.1 at FF (route check)
+     - 127 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 16,980.7 standard cells
+   * - r47
+     - 0336fa9 at ``GRADE=1200`` in a fresh clone with an empty build folder; the 1.2 GHz grade of release 1.2
+     - GDS, full sign-off: sign-off at e16a4cc: 25 checks passed, none failed; ir, drc, mutants, goals and record not finished
+     - +10.6 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 127 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 17,027.5 standard cells
+   * - r48
+     - 0336fa9, 1.05 GHz grade, in the same clone; DEF, netlist and views equal to r36's; the 1.05 GHz grade of release 1.2
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed)
+     - +26.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - as r36
+     - 0 router markers, deck clean
+     - 16,591.9 standard cells
 
 Records of the runs that decided something are beside this table.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
-signoff/monoceros.toml --record``, through ``make signoff
-SIGNOFF_FLAGS=--record``) from its run on r36, release 1.1, and its
-``record`` check compares later runs with it.
+signoff/monoceros.toml --record`` and ``signoff run
+signoff/monoceros_1200.toml --record``, through ``make signoff
+SIGNOFF_FLAGS=--record``) from its runs on r48 and r47, release 1.2, one set
+of rows for each grade, and its ``record`` check compares later runs with
+it.
