@@ -86,7 +86,13 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_R]
 # a hold cell on a port net delays every path from the port, so at the 1.2 GHz grade, where the repair
 # at the fast corner alone took the detection inputs 15 ps past their budget at SS in run r41, the port nets
 # take none and the repair pads the short branches behind the port buffers
-if {$hold_free_port_nets} { set_dont_touch [get_nets -of_objects [get_ports $port_inputs]] }
+# their buffers stay as they are too: the ECO's hold repair made port buffers the weakest delay cell, whose
+# wire to the logic read 0.324 ns of slew at SS in run r47's sign-off and 0.435 ns in run r52
+if {$hold_free_port_nets} {
+  set port_nets [get_nets -of_objects [get_ports $port_inputs]]
+  set_dont_touch $port_nets
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects $port_nets -filter "direction == input"]]
+}
 repair_routed $eco_setup_margin $eco_hold_margin $build/eco_hold_drc.rpt
 set markers [mend_route_markers]
 puts "eco_hold: $markers router markers left"

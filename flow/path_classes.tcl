@@ -190,20 +190,28 @@ proc retime {start end} {
 }
 
 # the path's cells to one threshold, clock gates and macros left as they are; returns the old masters
+# cells that the flow holds (the 1.2 GHz grade's port buffers) are released for the trial and held again
 proc swap {cells vt} {
   set changed [dict create]
   foreach cell $cells {
     set name [master $cell]
     if {[string match ICG* $name] || [threshold $name] in [list "" $vt]} { continue }
     regsub {_ASAP7_75t_(L|R|SL)$} $name _ASAP7_75t_$vt twin
+    set inst [[ord::get_db_block] findInst $cell]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
     replace_cell [get_cells $cell] [lindex [get_lib_cells */$twin] 0]
-    dict set changed $cell $name
+    dict set changed $cell [list $name $held]
   }
   return $changed
 }
 
 proc restore {changed} {
-  dict for {cell name} $changed { replace_cell [get_cells $cell] [lindex [get_lib_cells */$name] 0] }
+  dict for {cell entry} $changed {
+    lassign $entry name held
+    replace_cell [get_cells $cell] [lindex [get_lib_cells */$name] 0]
+    [[ord::get_db_block] findInst $cell] setDoNotTouch $held
+  }
 }
 
 proc slack_text {slack} { expr {$slack eq "" ? "none" : [format %.1f $slack]} }
