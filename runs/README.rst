@@ -384,7 +384,7 @@ gcell edges over their adjusted capacity at global routing.
      - 16,980.7 standard cells
    * - r47
      - 0336fa9 at ``GRADE=1200`` in a fresh clone with an empty build folder; the 1.2 GHz grade of release 1.2
-     - GDS, full sign-off: sign-off at e16a4cc: 25 checks passed, none failed; ir, drc, mutants, goals and record not finished
+     - GDS, sign-off at 240128f and e16a4cc: electrical failed in both runs (slew 0.324 ns against 0.32 ns behind the port buffer ``input11142``, which the ECO's hold repair had made a delay cell); placement utilization 65.01%
      - +10.6 (sign-off)
      - 0
      - +7.8 (sign-off)
@@ -400,12 +400,66 @@ gcell edges over their adjusted capacity at global routing.
      - as r36
      - 0 router markers, deck clean
      - 16,591.9 standard cells
+   * - r49
+     - c6dee17's flow in a copy, 1.2 GHz grade: the global placement's own repairs left out
+     - placement; utilization 64.76%
+     - -37.5 (placement)
+     - -2,903.9
+     -
+     -
+     -
+     - 15,870.4 standard cells (placement)
+   * - r50
+     - as r49, only the global placement's second repair kept
+     - placement; utilization 65.02%
+     - -24.0 (placement)
+     - -156.7
+     -
+     -
+     -
+     - 15,981.3 standard cells (placement)
+   * - r51
+     - c6dee17's flow in a copy, 1.2 GHz grade synthesized at high effort
+     - GDS; route, clock and views checks passed, utilization 64.51% at placement; power check failed (idle 14.52%)
+     - +14.9 (route check)
+     - 0
+     - +8.3 at FF (route check)
+     - 276 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 16,984.2 standard cells
+   * - r52
+     - c6dee17's flow in a copy, 1.2 GHz grade: ``scan_en`` kept from the global placement's repairs
+     - GDS; utilization 64.99% at placement; route check failed at SS (detection input behind a port buffer made a delay cell)
+     - -41.7 (route check)
+     - -83.7 (flow)
+     - +9.8 at FF (route check)
+     - 72 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 16,969.5 standard cells
+   * - r53
+     - as r52 from global routing on, the input ports' buffers held in the hold sessions
+     - GDS; route check passed; clock check failed at SS (port register 38.4 ps from the mean)
+     - +12.5 (route check)
+     - 0
+     - +9.6 at FF (route check)
+     - 72 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 17,017.8 standard cells
+   * - r54
+     - 4f92682's flow, 1.2 GHz grade: r47 rebuilt from the hold stage on, with the input ports' buffers held in the hold sessions; the 1.2 GHz grade of release 1.2
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed); ``--release`` beside it failed only ``record``, whose rows that run was writing; placement utilization 65.01%
+     - +17.6 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - as r47
+     - 0 router markers, deck clean
+     - 17,036.1 standard cells
 
 Records of the runs that decided something are beside this table.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/monoceros.toml --record`` and ``signoff run
-signoff/monoceros_1200.toml --record``, through ``make signoff
-SIGNOFF_FLAGS=--record``) from its runs on r48 and r47, release 1.2, one set
-of rows for each grade, and its ``record`` check compares later runs with
-it.
+signoff/monoceros_1200.toml --record``, through ``make signoff-run
+SIGNOFF_FLAGS=--record`` for each grade) from its runs on r48 and r54,
+release 1.2, one set of rows for each grade, and its ``record`` check
+compares later runs with it.

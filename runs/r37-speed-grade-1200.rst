@@ -162,71 +162,74 @@ residual, which the class table shows at 15 ps.
 Results
 -------
 
-Run r47 is the clean build of 0336fa9 at ``GRADE=1200`` in a fresh clone,
-signed off by ``make signoff-run GRADE=1200 SIGNOFF_FLAGS=--record`` at
-e16a4cc, and run r48 is the 1.05 GHz grade's clean build in the same clone,
-equal to run r36 byte for byte and signed off by ``make signoff
-SIGNOFF_FLAGS=--record``. Sign-off's figures are the worst over both modes;
-the rest come from the project checks of the same ``make signoff``, from
-``make port-report`` and from ``make path-classes``.
+Run r47 is the clean build of 0336fa9 at ``GRADE=1200`` in a fresh clone.
+Its sign-off failed the electrical check by 3.7 ps of slew behind a port
+buffer that the ECO's hold repair had made a delay cell (see the record of
+runs r49 to r53). Run r54 is r47 rebuilt from the hold stage on, with the
+input ports' buffers held in both hold sessions, and it is release 1.2's
+1.2 GHz layout: its placement, tree and global routes are r47's. Run r48 is
+the 1.05 GHz grade's clean build, equal to run r36 byte for byte. Both were
+signed off in one clone at the release's commit. Sign-off's figures are the
+worst over both modes; the rest come from the project checks, from ``make
+power``, ``make port-report`` and ``make path-classes``.
 
 .. list-table:: The 1.2 GHz grade against the 1.05 GHz grade
    :header-rows: 1
 
    * - figure
      - 1.05 GHz (r48, as r36)
-     - 1.2 GHz (r47)
+     - 1.2 GHz (r54)
    * - standard cells after routing, from synthesis
      - 97,123, 83,980
-     - 100,937, 85,522
+     - 101,059, 85,522
    * - cells SLVT / LVT / RVT, taps apart
      - 1,623 / 19,914 / 75,586
-     - 4,375 / 24,386 / 72,176
+     - 4,190 / 24,532 / 72,337
    * - cells added at placement / tree / global routing / hold / ECO / last hold stage
      - 7,458 / 7,351 / 549 / 1,631 / 477 / 0 (removed 637 / 2,170 / 677 / 839 / 0 / 0)
-     - 8,554 / 10,757 / 1,095 / 1,329 / 127 / 809 (removed 1,016 / 3,673 / 838 / 825 / 0 / 904)
+     - 8,554 / 10,757 / 1,095 / 1,352 / 166 / 858 (removed 1,016 / 3,673 / 838 / 825 / 0 / 893)
    * - hold buffers (SRAM, scan, port, other inputs)
      - 1,631 (0, 253, 239, 1,139)
-     - 1,234 (4, 216, 254, 760)
+     - 1,318 (4, 214, 298, 802)
    * - utilization after routing
      - 66.5%
-     - 67.5%
+     - 67.5% (65.01% at placement)
    * - setup, func, SS / TT / FF (ps)
      - +26.8 / +168.6 / +239.5
-     - +10.6 / +135.3 / +193.6
+     - +17.6 / +134.3 / +195.1
    * - setup, shift, SS / TT / FF (ns)
      - +4.43 / +4.57 / +4.64
-     - +4.51 / +4.62 / +4.68
+     - +4.50 / +4.61 / +4.68
    * - hold, both modes, SS / TT / FF (ps)
      - +22.3 / +13.8 / +8.0
-     - +22.4 / +14.1 / +7.8
+     - +24.8 / +15.4 / +9.4
    * - port-path setup at SS: stream in, stream out, result, AHB, scan (ps)
      - +28.0, +28.2, +141.0, +675.9, +36.9
-     - +12.4, +12.5, +22.4, +641.3, +43.1
+     - +14.1, +14.1, +92.5, +649.7, +41.6
    * - port-path hold at FF: stream in, stream out, result, AHB, scan (ps)
      - +15.7, +20.0, +20.0, +20.3, +20.4
-     - +25.1, +29.2, +47.9, +15.4, +26.0
+     - +28.4, +33.8, +32.1, +15.7, +23.8
    * - port registers from the mean, SS / TT / FF (ps)
      - 22.2 / 19.0 / 17.3
-     - 26.1 (SS), 17.3 (FF), clock report
+     - 26.8 / 20.8 / 18.1
    * - IR drop VDD / VSS
      - 1.10% / 1.15%
-     - not read
+     - 1.39% / 1.38%
    * - full / partial / idle power at SS (mW)
      - 17.076 / 2.816 / 2.110
-     - 19.929 / 3.560 / 2.749
+     - 19.911 / 3.548 / 2.738
    * - partial and idle against full
      - 16.49%, 12.35%
-     - 17.86%, 13.79%
+     - 17.82%, 13.75%
    * - idle: leakage, clock network, ``clk`` trunk repeaters
      - 0.802, 1.308, 0.915 mW (122 cells)
-     - 1.183, 1.536, 1.176 mW (113 cells)
+     - 1.169, 1.568, 1.176 mW (113 cells)
    * - energy of one full-load frame (14,126 cycles), standard cells
      - 229.6 nJ (13.45 us)
-     - 234.5 nJ (11.77 us)
+     - 234.3 nJ (11.77 us)
    * - flops behind clock gates, SLVT share
      - 98.85%, 1.67%
-     - 98.85%, 4.33%
+     - 98.85%, 4.15%
 
 The ports take the grade's 53 ps smaller budgets and the 119 ps shorter
 period, so their setup slack is the smallest, and the reweighting, solver,
@@ -241,51 +244,51 @@ any fix:
    * - class
      - r37 placed
      - r37 routed
-     - r47 routed
-     - r47 with the path all SLVT
+     - r54 routed
+     - r54 with the path all SLVT
    * - SRAM read data
      - +467.5
      - +511.1
-     - +505.5
-     - +520.3
+     - +501.8
+     - +516.6
    * - lane multipliers
      - +7.1
      - +24.2
-     - +15.0
-     - +132.0
+     - +15.1
+     - +53.0
    * - clock-gate enables
      - +254.7
      - +25.6
-     - +64.5
-     - +221.9
+     - +68.3
+     - +280.3
    * - solver
      - -16.8
      - +25.0
      - +15.0
-     - +47.2
+     - +43.5
    * - reweighting and its accumulator
      - +4.0, +8.8
      - +25.0, +25.1
      - +15.0, +15.0
-     - +164.2
+     - +97.6, +173.5
    * - broadcast into the lanes
      - +70.6
      - +25.1
-     - +15.4
-     - +268.6
+     - +18.8
+     - +235.9
    * - core-clock ports
      - +41.4
      - -1.9
-     - +12.4
-     - +111.2
+     - +14.1
+     - +106.2
    * - other
      - +1.0 (sampler)
      - +25.1 (sampler)
-     - +15.0 (history)
-     - +58.7
+     - +15.0 (labeler)
+     - +209.2
 
 The energy figures are the full-load power times one frame period of 14,126
-cycles at each grade's period. The 1.2 GHz grade spends 2.1% more
+cycles at each grade's period. The 1.2 GHz grade spends 2.0% more
 energy on a frame, mostly in the setup repairs' extra cells and its SLVT
 leakage, and finishes it 12.5% sooner.
 
@@ -293,13 +296,19 @@ leakage, and finishes it 12.5% sooner.
 What was not run or not met
 ---------------------------
 
-- ``signoff run ... --release`` was run for neither grade in this release.
+- The 1.2 GHz grade's ``--release`` run passed every check but ``record``,
+  whose rows the recorded run beside it was still writing; the run again
+  had not ended when the release landed (see the release record).
 - The 1.2 GHz grade's placement reaches 65.01% utilization, over the
-  placement check's 65%, the one project check that failed for the grade.
+  placement check's 65%, the one project check that failed for the grade;
+  three attempts (runs r49 to r53) are in their own record, and the item is
+  in ``signoff/pending``.
 - ``clk`` and ``rst_n`` lie on M6 instead of M4 (runs r41 to r44 held them and
   lost the idle target through the clock tree).
 - The threshold-voltage stage's floor and the hold settings were judged on
-  one layout each (r44, r46, r47), and a small change of the placement can
-  move the ungated tree's size by a factor of two (r39 against r41).
+  a few layouts (r44, r46, r47, r54), and a small change of the placement
+  can move the ungated tree's size by a factor of two (r39 against r41) or
+  put port registers 38 ps from the mean (r53).
 - Runs r37 to r46 were judged by the route check and, for r39, by sign-off's
-  timing checks alone; only r47 and r48 had the whole sign-off.
+  timing checks alone; r47, r48 and r54 had the whole sign-off, and r47
+  failed it (electrical).
