@@ -559,14 +559,15 @@ cell-report``) and the hold report (``make hold-report``) give these figures
 for any built run.
 
 The 1.2 GHz grade's synthesis gives 85,522 standard cells, and its routed
-block (run r47) holds 100,937 standard cells and the same 2,563 tap cells.
+block (run r54) holds 101,059 standard cells and the same 2,563 tap cells.
 Against the 1.05 GHz grade (run r36) it holds more cells of the setup
-repairs, 4,853 buffers and 3,899 cells of rebuilt logic against 2,418 and
-2,144, and 4,375 SLVT cells against 1,623. It holds 1,234 hold buffers, at SRAM inputs 4, scan
-inputs 216, port inputs 254 and other endpoints 760. Its last hold stage
-takes out the hold stage's cells that leave 5 ps of hold slack beyond their
-own delay at FF (904 of 1,311), and its repair to a 5 ps margin then adds
-809, mostly one in front of an endpoint.
+repairs, 4,917 buffers and 3,899 cells of rebuilt logic against 2,418 and
+2,144, and 4,190 SLVT cells against 1,623. It holds 1,318 hold buffers, at
+SRAM inputs 4, scan inputs 214, port inputs 298 and other endpoints 802. Its
+last hold stage takes out the hold stage's cells that leave 5 ps of hold
+slack beyond their own delay at FF (893 of 1,327), and its repair to a 5 ps
+margin then adds 858, mostly one in front of an endpoint. Both hold stages
+leave the input ports' nets and buffers as they are.
 
 Floorplan
 ---------
@@ -692,8 +693,8 @@ The 1.2 GHz grade (``GRADE=1200``) differs from this in four settings of the
 flow, each named with the run that called for it in the grade's run record.
 A port register's leaf is pulled up only onto a tree net that drives fewer
 than eight cells, in both grades (the 1.05 GHz grade never reaches the
-bound). The hold repairs leave the core-clock input ports' nets alone and pad
-the branches behind the port buffers. After routing, the last hold stage
+bound). The hold repairs leave the core-clock input ports' nets and their
+port buffers alone and pad the branches behind the buffers. After routing, the last hold stage
 takes out every hold cell that leaves 5 ps of hold slack at FF beyond its own
 delay, routes the rejoined nets again and repairs the rest to 5 ps. The
 threshold-voltage stage keeps 15 ps of setup slack instead of 25 ps. The
