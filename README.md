@@ -21,42 +21,55 @@ red full), the trunks of the `clk` and `hclk` trees (yellow) over the faint
 leaf wiring, and the M7 to M9 power straps drawn faintly. Detections enter at
 the west edge, whose clock pin sits at the middle of the band, and the lanes,
 solver and reweighting accumulator fill the middle between the two SRAM
-groups. The 1.2 GHz grade's layout, run r47, is drawn the same way in
+groups. The 1.2 GHz grade's layout, run r54, is drawn the same way in
 `doc/images/routed_1200.png`.
 
 ## Releases
 
-Release 1.2, commit e16a4cc, is the current release. It carries both grades
+Release 1.2, commit 5b53887, is the current release. It carries both grades
 from the RTL of 2ee15fd, the frozen outline and release 1.0's testbench: the
 1.05 GHz grade as released in 1.1 (its clean build, run r48, equals run r36
 byte for byte, so its views in `views/` are unchanged) and the new 1.2 GHz
-grade (run r47), whose views are in `views/1200`.
+grade (run r54), whose views are in `views/1200`.
 `runs/r37-speed-grade-1200.rst` holds the 1.2 GHz grade's diagnosis, each
-fix with the run that judged it and the comparison of the grades, and
-`runs/release-1.2.rst` the release's sign-off excerpts. The previous release
-is release 1.1, commit 3f9b33a (run r36, `runs/release-1.1.rst`), and before
-it release 1.0, commit 09c806d (run r19, `runs/release-1.0.rst`).
+fix with the run that judged it and the comparison of the grades,
+`runs/r49-placement-utilization-1200.rst` the attempts on its placement
+utilization, and `runs/release-1.2.rst` the release's sign-off excerpts. The
+previous release is release 1.1, commit 3f9b33a (run r36,
+`runs/release-1.1.rst`), and before it release 1.0, commit 09c806d (run r19,
+`runs/release-1.0.rst`).
 
 Release 1.2 was built and signed off as a new user would, following this
 README with an empty `HOME`:
 
-- CI (`.ci/run`) in a fresh clone of 0336fa9 with an empty build folder
-  passed in 2,033 s (33.9 minutes) while a second CI run and a power run shared the machine; a second clone built both grades from empty
-  (`.ci/run`, then `make views` and `make views GRADE=1200`), and its 1.2 GHz
-  views were committed in 7385062.
-- `make signoff SIGNOFF_FLAGS=--record` in that clone at 240128f found
-  every stage hash unchanged. The 1.05 GHz grade's sign-off ended in SIGNOFF
-  PASS (29 checks passed; frozen, antenna, levels, faults and record had
-  nothing to judge) and rewrote its rows of `runs/signoff.csv` unchanged.
-  The 1.2 GHz grade's sign-off failed its `power` check, because the bench
-  ran `clk` at the design's 0.952 ns; e16a4cc passes the grade's period to
-  the bench, and `make signoff-run GRADE=1200 SIGNOFF_FLAGS=--record` on the
-  same build then passed 25 checks (among them `slack`, `clocks`, `electrical`, `power`, `gatesim`, `equiv`, `rtl`, `lvs`, `routing`) with none failed, but `ir`, `drc`, `mutants`, `goals` and `record` had not finished when the release had to land, so the 1.2 GHz grade has no SIGNOFF PASS yet and its rows of `runs/signoff.csv` are not written.
-- The project checks of that `make signoff` passed for the 1.05 GHz grade;
-  for the 1.2 GHz grade every one passed but the placement's utilization
-  (65.01% against the check's 65%).
-- The `--release` runs of the two configurations were not made: the
-  session's time ran out first.
+- Runs r48 and r47 are the clean builds of 0336fa9 in a fresh clone, where
+  CI (`.ci/run`) passed. r47's sign-off (at 240128f, and again at e16a4cc)
+  failed the `electrical` check in both runs: 0.324 ns of slew against
+  0.32 ns behind a port buffer that the ECO's hold repair had made a delay
+  cell. An earlier version of this README counted that check among the
+  passed ones, which it was not. 4f92682 keeps the input ports' buffers out
+  of both hold sessions, and run r54 is r47 rebuilt from its hold stage on
+  with that change. Its views were committed in 5b53887.
+- In a fresh clone of 5b53887 whose build folder held r48 and r54, `make
+  final views` and `make final views GRADE=1200` found every stage
+  unchanged, except the 1.05 GHz grade's two hold stages, whose script had
+  changed only in lines that the grade skips; they rewrote their DEFs byte
+  for byte.
+- `make signoff SIGNOFF_FLAGS=--record` in that clone stopped eight minutes
+  in, when the disk filled in the DRC check's window files. After old run
+  folders were deleted, the grades' parts of it ran as separate calls in
+  the same clone:
+  `make signoff-run GRADE=1200 SIGNOFF_FLAGS=--record` ended in SIGNOFF
+  PASS (29 checks passed) and wrote the grade's rows of `runs/signoff.csv`;
+  `signoff run signoff/monoceros_1200.toml --release`, run beside it,
+  passed 29 checks and failed only `record`, because those rows did not
+  exist yet; the same `--release` run started again once the rows were written had not ended when this release landed. `make signoff-checks` passed every project check of
+  the 1.05 GHz grade and of the 1.2 GHz grade all but the placement's
+  utilization (pending). The 1.05 GHz grade's `--release` run passed at
+  e16a4cc on r48 (SIGNOFF PASS, 30 checks), and its recorded run is the one
+  at 240128f.
+- CI (`.ci/run`) on c6dee17, the last landed commit before this one, passed
+  in 1,631 s (27.2 minutes) on the CI machine.
 
 ## Targets and results
 
@@ -64,32 +77,36 @@ The figures come from the release's sign-off runs, and from the project
 checks of the same `make signoff`. Sign-off's figures are the worst over the
 `func` and `shift` modes.
 
-### 1.2 GHz grade (run r47)
+### 1.2 GHz grade (run r54)
 
-| target | specification | measured (release 1.2, run r47) | source |
+| target | specification | measured (release 1.2, run r54) | source |
 |---|---|---|---|
-| setup at SS, TT, FF | slack >= 0 at 833 ps | func +10.6 / +135.3 / +193.6 ps; shift +4.51 / +4.62 / +4.68 ns | sign-off `slack` |
-| hold at SS, TT, FF | slack >= 0 | +22.4 / +14.1 / +7.8 ps in both modes | sign-off `slack` |
-| port registers from the mean arrival | 5% of the period (41.7 ps); plan 30 ps | 26.1 ps at SS and 17.3 ps at FF in the clock report | sign-off `clocks`; `make clock-report GRADE=1200` |
-| hold buffers | at most 5,600 | 1,234: SRAM inputs 4, scan inputs 216, port inputs 254, other 760 | `make cell-report GRADE=1200` |
-| routed cells | (specification, Size) | 100,937 standard cells and 2,563 taps; 85,522 from synthesis | sign-off `placement`, `make cell-report GRADE=1200` |
-| outline and pins | release 1.1's outline and pin positions | the same die, core and pins but `clk` and `rst_n`, which lie on M6 instead of M4 in the same span (see the integration notes); utilization 67.5% after routing; 65.01% after placement, over the placement check's 65% | sign-off `placement`, `goals`; `views/1200/monoceros.lef` |
-| router DRC, deck DRC, LVS | none | 0 router markers (route check), LVS 7 of 7; the deck DRC had not finished | sign-off `routing`, `drc`, `lvs` |
-| static IR drop | at most 3% | not read: sign-off's `ir` check had not finished when the release had to land | sign-off `ir` |
-| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 14.0% of full, at least 95% of pins and clock pins annotated | 19.93 / 3.56 / 2.75 mW: 17.9% and 13.79%; idle leakage 1.183 mW, clock network 1.536 mW; 100.00% of pins and 100.00% of clock pins annotated | `make power GRADE=1200` (routed netlist at 833 ps) |
+| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed); `--release`: 29 passed and `record` failed in a run beside the recorded one, whose rows it needed; the run again had not ended at landing | `make signoff-run GRADE=1200`, `signoff run signoff/monoceros_1200.toml --release` |
+| setup at SS, TT, FF | slack >= 0 at 833 ps | func +17.6 / +134.3 / +195.1 ps; shift +4.50 / +4.61 / +4.68 ns | sign-off `slack` |
+| hold at SS, TT, FF | slack >= 0 | +24.8 / +15.4 / +9.4 ps in both modes | sign-off `slack` |
+| port registers from the mean arrival | 5% of the period (41.7 ps); plan 30 ps | 26.8 / 20.8 / 18.1 ps at SS / TT / FF by sign-off's mean; 26.5 / 17.7 ps at SS / FF in the clock report | sign-off `clocks`; `make clock-report GRADE=1200` |
+| hold buffers | at most 5,600 | 1,318: SRAM inputs 4, scan inputs 214, port inputs 298, other 802 | `make cell-report GRADE=1200` |
+| routed cells | (specification, Size) | 101,059 standard cells and 2,563 taps; 85,522 from synthesis | sign-off `placement`, `make cell-report GRADE=1200` |
+| outline and pins | release 1.1's outline and pin positions | the same die, core and pins but `clk` and `rst_n`, which lie on M6 instead of M4 in the same span (see the integration notes); utilization 67.5% after routing | sign-off `placement`, `goals`; `views/1200/monoceros.lef` |
+| utilization at placement | at most 65% (project check) | 65.01%, pending (`runs/r49-placement-utilization-1200.rst`) | `make utilization-place GRADE=1200` |
+| router DRC, deck DRC, LVS | none | 0 router violations; deck DRC clean (258 rules); LVS 7 of 7 | sign-off `routing`, `drc`, `lvs` |
+| static IR drop | at most 3% | VDD 1.39% (8.75 mV), VSS 1.38% (8.67 mV) | sign-off `ir` |
+| slew and capacitance | Liberty's limits | worst slew 0.257 ns against 0.32 ns, worst load 11.0 fF against 23.0 fF | sign-off `electrical` |
+| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 14.0% of full, at least 95% of pins and clock pins annotated | 19.91 / 3.55 / 2.74 mW: 17.8% and 13.75%; idle leakage 1.169 mW, clock network 1.568 mW (`clk` trunk 1.176 mW, 113 repeaters); 100.00% of pins and 100.00% of clock pins annotated | `make power GRADE=1200` (routed netlist at 833 ps) |
 | flops behind clock gates | at least 85% | 98.85% | `make gated-flops GRADE=1200` |
-| SLVT share | at most 35% | 4.33% (4,375 of 100,937 cells) | `make vt-share GRADE=1200` |
-| energy of a full-load frame | | 234.5 nJ in 11.77 us (1.05 GHz grade: 229.6 nJ in 13.45 us) | full power times 14,126 cycles |
+| SLVT share | at most 35% | 4.15% (4,190 of 101,059 cells) | `make vt-share GRADE=1200` |
+| energy of a full-load frame | | 234.3 nJ in 11.77 us (1.05 GHz grade: 229.6 nJ in 13.45 us) | full power times 14,126 cycles |
 | frame period, turnaround | at most 14,500 and 96 cycles | 14,126 and 74 (the same bench as the 1.05 GHz grade) | bench `workload` |
-| equivalence, gate-level bench | proved, passes | routed netlist proved equal to the RTL by `make equiv-final GRADE=1200`; sign-off `equiv` and `rtl` passed | sign-off `equiv`, `rtl`, `gatesim`; `make equiv-final GRADE=1200` |
-| route check | slack >= 0 in a session of one corner | setup +12.4 ps and hold +22.6 ps at SS, setup +196.7 ps and hold +7.9 ps at FF | `make check-route GRADE=1200` |
-| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | views check PASS, detection inputs +11.8 ps (`s_axis_tdata[15]`); `rebuilt` 3 of 3 | sign-off `rebuilt`, `make check-views GRADE=1200` |
+| equivalence, gate-level bench | proved, passes | sign-off `equiv`, `rtl` and `gatesim` (22 of 22) passed; `make equiv-final GRADE=1200` proved the routed netlist equal to the RTL | sign-off `equiv`, `rtl`, `gatesim`; `make equiv-final GRADE=1200` |
+| route check | slack >= 0 in a session of one corner | setup +14.1 ps and hold +25.3 ps at SS, setup +188.3 ps and hold +9.6 ps at FF | `make check-route GRADE=1200` |
+| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | views check PASS, detection inputs +20.6 ps (`s_axis_tdata[10]`); `rebuilt` 3 of 3 | sign-off `rebuilt`, `make check-views GRADE=1200` |
 
 ### 1.05 GHz grade (run r48, equal to run r36)
 
 The 1.05 GHz grade's layout is release 1.1's, rebuilt byte for byte. Its
-figures below are release 1.2's sign-off of it; release 1.0's (run r19) stand
-in brackets.
+figures below are release 1.2's sign-off of it (`--record` at 240128f, 29
+checks passed, and `--release` at e16a4cc, 30 passed, both SIGNOFF PASS on
+r48); release 1.0's (run r19) stand in brackets.
 
 | target | specification | measured (release 1.2, run r48) | source |
 |---|---|---|---|
@@ -131,48 +148,50 @@ power plus 3.0 mW to each of the sixteen macros whatever their access rate.
 Sign-off's `rtl` check rests some of its compare points on random cycles
 rather than a proof. `make equiv-final` proves the routed netlist equal to the
 RTL from reset, with `scan_en` and `test_mode` low, and passed in the
-release's `make signoff`.
+release's project checks for both grades.
 
 ## Status
 
 Closed in release 1.2, measured by the project's own checks and the
 release's sign-off runs:
 
-- the 1.2 GHz grade (run r47) passed sign-off's timing checks (`slack`,
-  `clocks`, `electrical`, `sdc`, `constrained`, `exceptions`) at 833 ps in
-  both modes and every corner, from the frozen RTL (no RTL change was needed: at placement every
-  class of paths reached positive slack with its worst path on SLVT, and
-  13.4% SLVT would have sufficed against the cap of 35%);
-- its hold buffers (1,234), port registers (26.1 ps), idle power (13.79%
-  of full load), gated flops and SLVT share within their targets, and its
-  views in `views/1200`;
+- the 1.2 GHz grade (run r54) passed sign-off at 833 ps in both modes and
+  every corner (SIGNOFF PASS, 29 checks, with `--record`), with IR drop
+  1.39% and 1.38% and its electrical limits met;
+- its hold buffers (1,318), port registers, idle power (13.75% of full
+  load), partial power, gated flops and SLVT share within their targets,
+  and its views in `views/1200`, from the frozen RTL (no RTL change was
+  needed: at placement every class of paths reached positive slack with its
+  worst path on SLVT, and 13.4% SLVT would have sufficed against the cap of
+  35%);
 - the 1.05 GHz grade unchanged: its clean build equals release 1.1's
-  netlist and DEF byte for byte, its views are unchanged, and it was signed
-  off again in this release;
-- CI runs both grades' flows side by side: a clean clone of 0336fa9 passed
-  in 2,033 s (33.9 minutes) while a second CI run and a power run shared the
-  machine;
+  netlist and DEF byte for byte, its views are unchanged, and it passed
+  sign-off again in this release with `--record` and with `--release`;
+- CI runs both grades' flows side by side: 1,631 s (27.2 minutes) on the CI
+  machine for c6dee17;
 - the specification's Size and clock sections and the integration notes
   say how the grades differ and which views belong to which.
 
 Open for release 1.2:
 
-- the 1.2 GHz grade's sign-off: 25 checks passed and none failed on run r47, but `ir`, `drc`, `mutants`, `goals` and `record` had not finished when the release had to land, so it has no SIGNOFF PASS yet;
-- `signoff run signoff/NAME.toml --release` was run for neither grade in
-  this release (release 1.1's `--release` run passed on the layout that the
-  1.05 GHz grade rebuilds byte for byte);
+- the 1.2 GHz grade's `--release` run: its first run passed 29 checks and
+  failed `record` only because the grade's rows were being written by the
+  recorded run beside it, and its second run had not ended at landing;
 - the 1.2 GHz grade's placement reaches 65.01% utilization, over the
   placement check's 65% (`make utilization-place GRADE=1200`), because its
-  setup repairs add about 2,300 cells more than the 1.05 GHz grade's; one
-  attempt, no fix tried;
+  netlist is 134 um2 larger than the 1.05 GHz grade's and the placer's own
+  repairs add 572 um2; three attempts (runs r49 to r53) came under 65% and
+  each missed another target, so the item is in `signoff/pending`;
 - the 1.2 GHz grade's `clk` and `rst_n` pins lie on M6 instead of M4 in the
   same span; holding them at release 1.1's spots (runs r41 to r44) gave a
   clock tree twice as large, so one attempt, listed, not fixed;
-- CI measured 33.9 minutes on a shared machine against the target of about
-  30, not yet measured alone.
+- one `make signoff` of both grades together did not run to its end (the
+  disk filled); its parts ran as separate calls on the same build.
 
 Open, in `signoff/pending` (the project's own rows, which sign-off does not
 judge):
+
+- the 1.2 GHz grade's placement utilization, 65.01% against 65% (above);
 
 - with N = 256, H = 64 and K = 4 the frame takes 4,166 cycles against the
   formula's 3,584, because the frame's fixed terms (the first batch of
@@ -201,7 +220,7 @@ Known:
 - in the 1.05 GHz grade the hold repair pads ends that meet its margin
   narrowly: by the hold report's estimate about 1,200 of the 1,631 buffers
   would not be needed at FF on the release's extraction. The 1.2 GHz grade
-  takes such cells out after routing (904 in run r47) and then puts 809
+  takes such cells out after routing (893 in run r54) and then puts 858
   back at its 5 ps margin; the 1.05 GHz grade keeps release 1.1's flow, so
   that its layout stays the released one;
 - the 1.2 GHz grade's ungated `clk` tree is sensitive to small changes of
@@ -211,13 +230,16 @@ Known:
 - the 1.2 GHz grade's threshold-voltage stage keeps 15 ps of setup slack,
   against 25 ps in the 1.05 GHz grade;
 - the ECO's FF session has no bound on the slews of the HB cells it adds (it
-  added none in run r36, and 809 in the 1.2 GHz grade's run r47, whose
-  sign-off slews stay within the limit);
+  added none in run r36, and 858 in the 1.2 GHz grade's run r54); in run
+  r47 it made a port buffer a HB1xp67 that broke sign-off's slew limit,
+  which the held port buffers now prevent, but other nets are not held;
 - the tree stage's setup repair pads hold on its own under the estimate; the
   hold stage removes those buffers (839 in run r36) before its repair;
 - the threshold-voltage stage's SLVT parts can take the worst slack to the
   floor, after which its LVT parts keep only what they need not give back
-  (9,203 of 33,464 LVT cells returned in run r36);
+  (9,203 of 33,464 LVT cells returned in run r36, and 22,627 of 23,033 at
+  the last threshold of the 1.2 GHz grade's run r51, whose idle power
+  missed its target for that);
 - the SRAM leads still reach 24.6 to 67.8 ps at SS, because a tap moves by
   one level of the tree.
 
