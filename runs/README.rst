@@ -447,7 +447,7 @@ gcell edges over their adjusted capacity at global routing.
      - 17,017.8 standard cells
    * - r54
      - 4f92682's flow, 1.2 GHz grade: r47 rebuilt from the hold stage on, with the input ports' buffers held in the hold sessions; the 1.2 GHz grade of release 1.2
-     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed); ``--release`` beside it failed only ``record``, whose rows that run was writing; placement utilization 65.01%
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed) and with ``--release`` (30 passed, in a second run: the first, beside the recorded one, failed only ``record`` for want of its rows); placement utilization 65.01%
      - +17.6 (sign-off)
      - 0
      - +9.4 (sign-off)

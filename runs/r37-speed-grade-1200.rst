@@ -296,9 +296,9 @@ leakage, and finishes it 12.5% sooner.
 What was not run or not met
 ---------------------------
 
-- The 1.2 GHz grade's ``--release`` run passed every check but ``record``,
-  whose rows the recorded run beside it was still writing; the run again
-  had not ended when the release landed (see the release record).
+- The 1.2 GHz grade's first ``--release`` run failed ``record``, whose rows
+  the recorded run beside it was still writing; the second passed (see the
+  release record).
 - The 1.2 GHz grade's placement reaches 65.01% utilization, over the
   placement check's 65%, the one project check that failed for the grade;
   three attempts (runs r49 to r53) are in their own record, and the item is

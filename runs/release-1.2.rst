@@ -120,7 +120,15 @@ it, failed only its record check, because the grade's rows of
     SIGNOFF FAIL monoceros_1200 (not signed off): 29 passed; failed: record; not applicable: frozen, ant
 
 The same ``--release`` run, started again at 8 jobs once the rows were
-written, had not ended when the release landed.
+written (``signoff run signoff/monoceros_1200.toml --release -j 8``), on
+the same build, passed::
+
+    PASS  drc          3 of 3 items passed, 3166 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS monoceros_1200: 30 passed; not applicable: frozen, antenna, levels, faults
 
 The 1.05 GHz grade's ``signoff run signoff/monoceros.toml --release -j 6``
 ran at e16a4cc on r48, whose DEF, netlist, GDS and views the release build

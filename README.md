@@ -63,7 +63,7 @@ README with an empty `HOME`:
   PASS (29 checks passed) and wrote the grade's rows of `runs/signoff.csv`;
   `signoff run signoff/monoceros_1200.toml --release`, run beside it,
   passed 29 checks and failed only `record`, because those rows did not
-  exist yet; the same `--release` run started again once the rows were written had not ended when this release landed. `make signoff-checks` passed every project check of
+  exist yet; the same `--release` run, started again once the rows were written, ended in SIGNOFF PASS (30 checks passed). `make signoff-checks` passed every project check of
   the 1.05 GHz grade and of the 1.2 GHz grade all but the placement's
   utilization (pending). The 1.05 GHz grade's `--release` run passed at
   e16a4cc on r48 (SIGNOFF PASS, 30 checks), and its recorded run is the one
@@ -81,7 +81,7 @@ checks of the same `make signoff`. Sign-off's figures are the worst over the
 
 | target | specification | measured (release 1.2, run r54) | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed); `--release`: 29 passed and `record` failed in a run beside the recorded one, whose rows it needed; the run again had not ended at landing | `make signoff-run GRADE=1200`, `signoff run signoff/monoceros_1200.toml --release` |
+| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed); `--release`: SIGNOFF PASS (30 passed), in a second run after the first, beside the recorded one, had failed only `record` for want of its rows | `make signoff-run GRADE=1200`, `signoff run signoff/monoceros_1200.toml --release` |
 | setup at SS, TT, FF | slack >= 0 at 833 ps | func +17.6 / +134.3 / +195.1 ps; shift +4.50 / +4.61 / +4.68 ns | sign-off `slack` |
 | hold at SS, TT, FF | slack >= 0 | +24.8 / +15.4 / +9.4 ps in both modes | sign-off `slack` |
 | port registers from the mean arrival | 5% of the period (41.7 ps); plan 30 ps | 26.8 / 20.8 / 18.1 ps at SS / TT / FF by sign-off's mean; 26.5 / 17.7 ps at SS / FF in the clock report | sign-off `clocks`; `make clock-report GRADE=1200` |
@@ -156,7 +156,8 @@ Closed in release 1.2, measured by the project's own checks and the
 release's sign-off runs:
 
 - the 1.2 GHz grade (run r54) passed sign-off at 833 ps in both modes and
-  every corner (SIGNOFF PASS, 29 checks, with `--record`), with IR drop
+  every corner (SIGNOFF PASS with `--record`, 29 checks, and with
+  `--release`, 30 checks), with IR drop
   1.39% and 1.38% and its electrical limits met;
 - its hold buffers (1,318), port registers, idle power (13.75% of full
   load), partial power, gated flops and SLVT share within their targets,
@@ -174,9 +175,6 @@ release's sign-off runs:
 
 Open for release 1.2:
 
-- the 1.2 GHz grade's `--release` run: its first run passed 29 checks and
-  failed `record` only because the grade's rows were being written by the
-  recorded run beside it, and its second run had not ended at landing;
 - the 1.2 GHz grade's placement reaches 65.01% utilization, over the
   placement check's 65% (`make utilization-place GRADE=1200`), because its
   netlist is 134 um2 larger than the 1.05 GHz grade's and the placer's own
