@@ -454,6 +454,24 @@ gcell edges over their adjusted capacity at global routing.
      - as r47
      - 0 router markers, deck clean
      - 17,036.1 standard cells
+   * - r55
+     - e61923e, 1.05 GHz grade, in a fresh clone with an empty build folder, by ``make signoff SIGNOFF_FLAGS=--record``; routed DEF, netlist, GDS and SPEF equal to r48's (so r36's); release 1.2's sign-off of the grade
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed) and with ``--release`` on the same build (30 passed); every project check passed
+     - +26.8 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     - as r36
+     - 0 router markers, deck clean
+     - 16,591.9 standard cells
+   * - r56
+     - e61923e at ``GRADE=1200``, in the same clone and the same ``make signoff``; routed DEF, netlist, GDS and SPEF equal to r54's; release 1.2's sign-off of the grade
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed) and with ``--release`` on the same build (30 passed); every project check passed but the placement utilization (65.01%, pending)
+     - +17.6 (sign-off)
+     - 0
+     - +9.4 (sign-off)
+     - as r47
+     - 0 router markers, deck clean
+     - 17,036.1 standard cells
 
 Records of the runs that decided something are beside this table.
 
@@ -462,4 +480,5 @@ signoff/monoceros.toml --record`` and ``signoff run
 signoff/monoceros_1200.toml --record``, through ``make signoff-run
 SIGNOFF_FLAGS=--record`` for each grade) from its runs on r48 and r54,
 release 1.2, one set of rows for each grade, and its ``record`` check
-compares later runs with it.
+compares later runs with it. The recorded runs on r55 and r56, in release
+1.2's clean ``make signoff``, wrote the same rows byte for byte.
