@@ -26,11 +26,14 @@ groups. The 1.2 GHz grade's layout, run r54, is drawn the same way in
 
 ## Releases
 
-Release 1.2, commit 5b53887, is the current release. It carries both grades
+Release 1.2, commit e61923e, is the current release. It carries both grades
 from the RTL of 2ee15fd, the frozen outline and release 1.0's testbench: the
-1.05 GHz grade as released in 1.1 (its clean build, run r48, equals run r36
-byte for byte, so its views in `views/` are unchanged) and the new 1.2 GHz
-grade (run r54), whose views are in `views/1200`.
+1.05 GHz grade as released in 1.1 (its clean build equals run r36 byte for
+byte, so its views in `views/` are unchanged) and the new 1.2 GHz grade (run
+r54), whose views are in `views/1200`. Its RTL, constraints, flow and views
+are those of 5b53887, where release 1.2 was first declared; the commits
+since then changed only records, the specification's Size paragraph, a
+picture and `runs/signoff.csv`, which gained the 1.2 GHz grade's rows.
 `runs/r37-speed-grade-1200.rst` holds the 1.2 GHz grade's diagnosis, each
 fix with the run that judged it and the comparison of the grades,
 `runs/r49-placement-utilization-1200.rst` the attempts on its placement
@@ -42,46 +45,44 @@ previous release is release 1.1, commit 3f9b33a (run r36,
 Release 1.2 was built and signed off as a new user would, following this
 README with an empty `HOME`:
 
-- Runs r48 and r47 are the clean builds of 0336fa9 in a fresh clone, where
-  CI (`.ci/run`) passed. r47's sign-off (at 240128f, and again at e16a4cc)
-  failed the `electrical` check in both runs: 0.324 ns of slew against
-  0.32 ns behind a port buffer that the ECO's hold repair had made a delay
-  cell. An earlier version of this README counted that check among the
-  passed ones, which it was not. 4f92682 keeps the input ports' buffers out
-  of both hold sessions, and run r54 is r47 rebuilt from its hold stage on
-  with that change. Its views were committed in 5b53887.
-- In a fresh clone of 5b53887 whose build folder held r48 and r54, `make
-  final views` and `make final views GRADE=1200` found every stage
-  unchanged, except the 1.05 GHz grade's two hold stages, whose script had
-  changed only in lines that the grade skips; they rewrote their DEFs byte
-  for byte.
-- `make signoff SIGNOFF_FLAGS=--record` in that clone stopped eight minutes
-  in, when the disk filled in the DRC check's window files. After old run
-  folders were deleted, the grades' parts of it ran as separate calls in
-  the same clone:
-  `make signoff-run GRADE=1200 SIGNOFF_FLAGS=--record` ended in SIGNOFF
-  PASS (29 checks passed) and wrote the grade's rows of `runs/signoff.csv`;
-  `signoff run signoff/monoceros_1200.toml --release`, run beside it,
-  passed 29 checks and failed only `record`, because those rows did not
-  exist yet; the same `--release` run, started again once the rows were written, ended in SIGNOFF PASS (30 checks passed). `make signoff-checks` passed every project check of
-  the 1.05 GHz grade and of the 1.2 GHz grade all but the placement's
-  utilization (pending). The 1.05 GHz grade's `--release` run passed at
-  e16a4cc on r48 (SIGNOFF PASS, 30 checks), and its recorded run is the one
-  at 240128f.
-- CI (`.ci/run`) on c6dee17, the last landed commit before this one, passed
-  in 1,631 s (27.2 minutes) on the CI machine.
+- In a fresh clone of e61923e with an empty build folder, `make signoff
+  SIGNOFF_FLAGS=--record` built both grades from synthesis to the GDS and
+  the views (runs r55 and r56), ran both grades' whole sign-off side by side
+  and then every project check of both, in 2 hours 32 minutes. The routed
+  DEF, netlist, GDS and SPEF of each grade equal runs r48 (release 1.1's
+  layout) and r54 byte for byte. Both sign-off runs ended in SIGNOFF PASS
+  (29 checks passed each), and the rows they wrote to `runs/signoff.csv`
+  equal the committed ones byte for byte. Every project check passed but
+  the 1.2 GHz grade's placement utilization (65.01%, pending after three
+  attempts), for which the call ended in error.
+- On the same build, `signoff run signoff/monoceros.toml --release` and
+  `signoff run signoff/monoceros_1200.toml --release` both ended in SIGNOFF
+  PASS (30 checks passed each, `record` among them), run side by side at 4
+  jobs each.
+- Release 1.2 was first declared at 5b53887, signed off in parts on the
+  same layouts, because a single `make signoff` had stopped when the disk
+  filled (`runs/release-1.2.rst`). The build before it, run r47, had failed
+  sign-off's `electrical` check (0.324 ns of slew against 0.32 ns behind a
+  port buffer that the ECO's hold repair had made a delay cell); 4f92682
+  holds the input ports' buffers in the 1.2 GHz grade's hold sessions, and
+  run r54 is r47 rebuilt from its hold stage on with that change.
+- CI (`.ci/run`) on e61923e passed in 1,432 s (23.9 minutes) on the CI
+  machine.
 
 ## Targets and results
 
-The figures come from the release's sign-off runs, and from the project
-checks of the same `make signoff`. Sign-off's figures are the worst over the
-`func` and `shift` modes.
+The figures come from the release's sign-off runs in the clean `make
+signoff SIGNOFF_FLAGS=--record` at e61923e and the `--release` runs on the
+same build, and from the project checks of the same `make signoff`; the
+layouts are byte for byte those of runs r54 and r48 (= r36), whose names the
+tables keep. Sign-off's figures are the worst over the `func` and `shift`
+modes.
 
-### 1.2 GHz grade (run r54)
+### 1.2 GHz grade (run r54, rebuilt as r56)
 
 | target | specification | measured (release 1.2, run r54) | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed); `--release`: SIGNOFF PASS (30 passed), in a second run after the first, beside the recorded one, had failed only `record` for want of its rows | `make signoff-run GRADE=1200`, `signoff run signoff/monoceros_1200.toml --release` |
+| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed) in the clean `make signoff` at e61923e, and with `--release` (30 passed) on the same build | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/monoceros_1200.toml --release` |
 | setup at SS, TT, FF | slack >= 0 at 833 ps | func +17.6 / +134.3 / +195.1 ps; shift +4.50 / +4.61 / +4.68 ns | sign-off `slack` |
 | hold at SS, TT, FF | slack >= 0 | +24.8 / +15.4 / +9.4 ps in both modes | sign-off `slack` |
 | port registers from the mean arrival | 5% of the period (41.7 ps); plan 30 ps | 26.8 / 20.8 / 18.1 ps at SS / TT / FF by sign-off's mean; 26.5 / 17.7 ps at SS / FF in the clock report | sign-off `clocks`; `make clock-report GRADE=1200` |
@@ -101,15 +102,17 @@ checks of the same `make signoff`. Sign-off's figures are the worst over the
 | route check | slack >= 0 in a session of one corner | setup +14.1 ps and hold +25.3 ps at SS, setup +188.3 ps and hold +9.6 ps at FF | `make check-route GRADE=1200` |
 | hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | views check PASS, detection inputs +20.6 ps (`s_axis_tdata[10]`); `rebuilt` 3 of 3 | sign-off `rebuilt`, `make check-views GRADE=1200` |
 
-### 1.05 GHz grade (run r48, equal to run r36)
+### 1.05 GHz grade (run r36, rebuilt as r48 and r55)
 
 The 1.05 GHz grade's layout is release 1.1's, rebuilt byte for byte. Its
-figures below are release 1.2's sign-off of it (`--record` at 240128f, 29
-checks passed, and `--release` at e16a4cc, 30 passed, both SIGNOFF PASS on
-r48); release 1.0's (run r19) stand in brackets.
+figures below are release 1.2's sign-off of it at e61923e (`--record` in the
+clean `make signoff`, SIGNOFF PASS, 29 checks passed, and `--release` on the
+same build, SIGNOFF PASS, 30 passed); release 1.0's (run r19) stand in
+brackets.
 
-| target | specification | measured (release 1.2, run r48) | source |
+| target | specification | measured (release 1.2, run r55 = r48 = r36) | source |
 |---|---|---|---|
+| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed) in the clean `make signoff` at e61923e, and with `--release` (30 passed) on the same build | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/monoceros.toml --release` |
 | setup at SS, TT, FF | slack >= 0 | func +26.8 / +168.6 / +239.5 ps; shift +4.43 / +4.57 / +4.64 ns (+29.1 / +181.3 / +227.6 ps) | sign-off `slack` |
 | hold at SS, TT, FF | slack >= 0 | +22.3 / +13.8 / +8.0 ps in both modes (+21.8 / +12.0 / +4.7 ps) | sign-off `slack` |
 | port registers from the mean arrival | 5% of the period (47.6 ps); plan 30 ps | 22.2 / 19.0 / 17.3 ps at SS / TT / FF by sign-off's mean (45.2 / 43.1 / 42.6 ps); 21.9 / 16.3 ps at SS / FF in the clock report (32.0 / 31.8 ps) | sign-off `clocks`; `make clock-report` |
@@ -155,9 +158,13 @@ release's project checks for both grades.
 Closed in release 1.2, measured by the project's own checks and the
 release's sign-off runs:
 
-- the 1.2 GHz grade (run r54) passed sign-off at 833 ps in both modes and
-  every corner (SIGNOFF PASS with `--record`, 29 checks, and with
-  `--release`, 30 checks), with IR drop
+- one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
+  e61923e, with an empty build folder, built both grades and signed both off
+  (SIGNOFF PASS, 29 checks each), and every project check passed but the
+  1.2 GHz grade's placement utilization (pending); `--release` on the same
+  build: SIGNOFF PASS for each configuration (30 checks each);
+- the 1.2 GHz grade (run r54, rebuilt as r56) passed sign-off at 833 ps in
+  both modes and every corner, with IR drop
   1.39% and 1.38% and its electrical limits met;
 - its hold buffers (1,318), port registers, idle power (13.75% of full
   load), partial power, gated flops and SLVT share within their targets,
@@ -168,8 +175,8 @@ release's sign-off runs:
 - the 1.05 GHz grade unchanged: its clean build equals release 1.1's
   netlist and DEF byte for byte, its views are unchanged, and it passed
   sign-off again in this release with `--record` and with `--release`;
-- CI runs both grades' flows side by side: 1,631 s (27.2 minutes) on the CI
-  machine for c6dee17;
+- CI runs both grades' flows side by side: 1,432 s (23.9 minutes) on the CI
+  machine for e61923e;
 - the specification's Size and clock sections and the integration notes
   say how the grades differ and which views belong to which.
 
@@ -183,8 +190,6 @@ Open for release 1.2:
 - the 1.2 GHz grade's `clk` and `rst_n` pins lie on M6 instead of M4 in the
   same span; holding them at release 1.1's spots (runs r41 to r44) gave a
   clock tree twice as large, so one attempt, listed, not fixed;
-- one `make signoff` of both grades together did not run to its end (the
-  disk filled); its parts ran as separate calls on the same build.
 
 Open, in `signoff/pending` (the project's own rows, which sign-off does not
 judge):
