@@ -73,6 +73,8 @@
       "+test=reset_fabric",
       "+test=reset_cdc",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_cut_write",
+      "+test=reset_test_mode",
       "+test=rounding"
     ]
   },

@@ -2387,6 +2387,240 @@ module monoceros_tb;
     check_irq("reset_both");
   endtask
 
+  // time of the last rising edge of clk
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+  end
+
+  // A master that hresetn does not reset writes data at address and, as AHB-Lite allows, drives its
+  // next address phase (a write at next_address) during the wait states. hresetn falls offset after
+  // the edge at which the core access starts, so hreadyout rises with that address phase on the bus.
+  task automatic cut_write(logic [11:0] address, logic [31:0] data, logic [11:0] next_address,
+                           realtime offset, output real clk_phase);
+    if (hclk) @(negedge hclk);
+    hsel = 1'b1;
+    haddr = address;
+    htrans = 2'b10;
+    hwrite = 1'b1;
+    hsize = 3'd2;
+    @(posedge hclk);
+    if (!hreadyout) fail($sformatf("bench: address phase at %h not taken at once", address));
+    @(negedge hclk);
+    hwdata = data;
+    haddr = next_address;
+    @(posedge hclk);
+    clk_phase = clk_rise_time + clk_period - $realtime;
+    if (hreadyout) fail($sformatf("bench: write at %h without wait states", address));
+    fork
+      begin
+        #(offset);
+        hresetn = 1'b0;
+        fabric_reset_model();
+        #25.0;
+        clear_of_edges();
+        hresetn = 1'b1;
+        fabric_release_time = $realtime;
+      end
+      begin
+        do @(posedge hclk); while (!hready);
+        @(negedge hclk);
+        hsel = 1'b0;
+        htrans = 2'b00;
+        hwdata = '0;
+        do @(posedge hclk); while (!hready);
+      end
+    join
+    wait_fabric_reset_end(fabric_release_time);
+    repeat (3) @(posedge hclk);
+  endtask
+
+  // a table write cut by hresetn, with the next write's address phase held on the bus
+  task automatic run_reset_cut_write();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    logic [7:0] table_flat [128];
+    ahb_status_t status;
+    logic [31:0] seen;
+    logic [31:0] expected;
+    realtime offset;
+    real phase;
+    int earlier_errors;
+    int changed;
+
+    #(RESET_MINIMUM);
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (6) @(posedge hclk);
+    reg_expect(ADDRESS_STATUS, 32'h1, "status after reset");
+    table_state = TABLE_OPEN;
+
+    // COMMAND held, in two passes at different clk phases
+    changed = 0;
+    for (int k = 0; k < 250; k++) begin
+      offset = 0.01 + 0.02 * (k % 125);
+      cut_write(ADDRESS_TABLE + 12'h014, 32'h2, ADDRESS_COMMAND, offset, phase);
+      fork_table(5, 8'h02);
+      reg_read(ADDRESS_STATUS, seen);
+      if (seen != 32'h1) begin
+        fail($sformatf("STATUS %h, expected 00000001, after a write of 2 to TABLE entry 5 cut by hresetn %.2f ns after the first edge that found hready low (clk rose %.3f ns after that edge), with a COMMAND write's address phase on the bus",
+                       seen, offset, phase));
+        changed++;
+        pulse_core_reset(RESET_MINIMUM);
+        repeat (40) @(posedge hclk);
+        core_reset_window = 1'b0;
+        reg_expect(ADDRESS_STATUS, 32'h1, "status after rst_n");
+      end
+    end
+    note($sformatf("COMMAND held: %0d of 250 cut writes changed STATUS", changed));
+
+    // a table write held, seen through entry 0, which serves every residual
+    for (int i = 0; i < 128; i++) table_flat[i] = (i < 4) ? 8'd200 : 8'd0;
+    value = reset_config();
+    value.hypotheses = 7'd2;
+    value.passes = 4'd1;
+    value.rshift = 4'd15;
+    value.history = 1'b0;
+    value.seed = 32'hC07E_0001;
+    table_write(5, 8'h00, status);
+    merge_worlds();
+    load_table(table_flat);
+    scene.moving_percent = 10;
+    velocity_of(600, 40, 0, velocity);
+    expected = 32'h1;
+    changed = 0;
+    for (int k = 0; k < 62; k++) begin
+      offset = 0.03 + 0.04 * k;
+      cut_write(ADDRESS_TABLE + 12'h014, 32'h2, ADDRESS_TABLE, offset, phase);
+      fork_table(5, 8'h02);
+      reg_expect(ADDRESS_STATUS, expected, "status after a cut table write");
+      write_config(value);
+      commit_table();
+      scene.make_frame(24, velocity, beats);
+      earlier_errors = errors;
+      send_and_wait(beats);
+      reg_write(ADDRESS_COMMAND, COMMAND_OPEN);
+      wait_table_open();
+      expected = 32'h3;
+      if (errors != earlier_errors) begin
+        fail($sformatf("TABLE entry 0 changed by a write of 2 to entry 5 cut by hresetn %.2f ns after the first edge that found hready low (clk rose %.3f ns after that edge), with a write to entry 0 on the bus",
+                       offset, phase));
+        changed++;
+        table_write(0, 8'd200, status);
+      end
+    end
+    note($sformatf("TABLE held: %0d of 62 cut writes changed entry 0", changed));
+    table_write(5, 8'h00, status);
+    merge_worlds();
+    commit_table();
+    wait_quiet();
+    check_core_registers("reset_cut_write");
+    irq_uncertain = '1;
+    check_irq("reset_cut_write");
+  endtask
+
+  // rst_n a third of a cycle after a clk edge, while the outputs named in high are high
+  task automatic scan_core_reset(logic [2:0] high, string what);
+    #(clk_period / 3.0);
+    if (({s_axis_tready, m_axis_tvalid, res_valid} & high) != high) begin
+      fail($sformatf("bench: %s: s_axis_tready %0d m_axis_tvalid %0d res_valid %0d when rst_n falls", what,
+                     s_axis_tready, m_axis_tvalid, res_valid));
+    end
+    rst_n = 1'b0;
+    model_core_reset();
+    core_reset_window = 1'b1;
+    table_state = TABLE_OPEN;
+    #(clk_period / 2.0);
+    if (s_axis_tready || m_axis_tvalid || res_valid) begin
+      fail($sformatf("%s: s_axis_tready %0d m_axis_tvalid %0d res_valid %0d before the clk edge after rst_n fell in scan mode",
+                     what, s_axis_tready, m_axis_tvalid, res_valid));
+    end
+    result_ready_mode = READY_ALWAYS;
+    point_ready_mode = READY_ALWAYS;
+    #(RESET_MINIMUM);
+    clear_of_edges();
+    rst_n = 1'b1;
+    repeat (40) @(posedge hclk);
+    core_reset_window = 1'b0;
+    reg_expect(ADDRESS_STATUS, 32'h1, {what, ": status after rst_n"});
+    load_table(table_cauchy);
+    commit_table();
+  endtask
+
+  // scan mode from the start, so that each reset reaches the registers from its pin
+  task automatic run_reset_test_mode();
+    config_t value;
+    logic [127:0] beats [$];
+    int velocity [3];
+    ahb_status_t status;
+    logic [31:0] seen;
+
+    test_mode = 1'b1;
+    value = reset_config();
+    value.hypotheses = 7'd8;
+    value.passes = 4'd1;
+    value.seed = 32'h5CA4_0001;
+    bring_up(RESET_MINIMUM, value, table_cauchy);
+
+    // hresetn in each cycle of an error response
+    for (int k = 0; k < 2; k++) begin
+      fork
+        bus_transfer(1'b1, ADDRESS_SEED, 32'h1234_5678, 3'd0, 1'b0, seen, status);
+        begin
+          @(ahb_address_taken);
+          repeat (k) @(posedge hclk);
+          #(HCLK_PERIOD / 3.0);
+          if (!hresp || hreadyout != k[0]) begin
+            fail($sformatf("bench: hresp %0d hreadyout %0d in cycle %0d of an error response", hresp, hreadyout, k));
+          end
+          hresetn = 1'b0;
+          fabric_reset_model();
+          #(HCLK_PERIOD / 2.0);
+          if (hresp || !hreadyout) begin
+            fail($sformatf("hresp %0d hreadyout %0d before the hclk edge after hresetn fell in cycle %0d of an error response in scan mode",
+                           hresp, hreadyout, k));
+          end
+        end
+      join
+      if (status != AHB_CUT) fail($sformatf("error response cut by hresetn ended with %s", status.name()));
+
+      // released a third of a cycle after an edge, the reset has ended at the next edge
+      #(RESET_MINIMUM);
+      @(posedge hclk);
+      #(HCLK_PERIOD / 3.0);
+      hresetn = 1'b1;
+      fabric_release_time = $realtime;
+      reg_write(ADDRESS_SEED, 32'h5EED_0100 + k);
+      reg_expect(ADDRESS_SEED, 32'h5EED_0100 + k, "write on the first hclk edge after hresetn rose in scan mode");
+    end
+    write_config(value);
+    reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
+
+    // a result and a history point waiting, then detections coming in
+    velocity_of(1000, -150, 20, velocity);
+    scene.make_frame(20, velocity, beats);
+    send_and_wait(beats);
+    result_ready_mode = READY_LOW;
+    point_ready_mode = READY_LOW;
+    send_frame(beats);
+    while (!res_valid) @(posedge clk);
+    scan_core_reset(3'b011, "result waiting");
+    scene.make_frame(200, velocity, beats);
+    send_frame(beats);
+    do @(posedge clk); while (!s_axis_tready);
+    scan_core_reset(3'b100, "detections coming in");
+    wait_quiet();
+
+    // the block works on in scan mode
+    check_config_registers("scan mode");
+    send_and_wait(beats);
+    check_core_registers("reset_test_mode");
+    irq_uncertain = '1;
+    check_irq("reset_test_mode");
+  endtask
+
   // Each system puts one product of its solve on a tie, on a half with bit 9 as
   // the only lower bit set, or just below a half, at the product's rounding
   // position, and rounding that product the other way would change the result.
@@ -2553,6 +2787,8 @@ module monoceros_tb;
       "reset_fabric": run_reset_fabric();
       "reset_cdc": run_reset_cdc();
       "reset_both": run_reset_both();
+      "reset_cut_write": run_reset_cut_write();
+      "reset_test_mode": run_reset_test_mode();
       "rounding": run_rounding();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
