@@ -398,8 +398,18 @@ from its last read to the first read of the next pass: 16 to drain the
 accumulator and normalize, 57 for the solve and one to restart. The
 ``TURNAROUND`` register reports these 74 cycles. The result takes five cycles
 from the end of the last pass to the start of the label pass while
-``res_ready`` is high. A batch whose first sample is drawn again, or whose
-first read loses its bank to the scoring stream, takes one cycle more.
+``res_ready`` is high.
+
+A batch takes one cycle more for each index of its first hypothesis that
+repeats an earlier sample, drawn or replaced, and for each read of that
+hypothesis that loses its bank to the scoring stream. Its later hypotheses
+reach the solver in time whatever they repeat or lose. A hypothesis repeats
+an earlier sample at most eight times (three for the second sample and five
+for the third), and each of its three reads loses its bank at most once, so a
+batch takes at most 11 cycles more, and the first batch, which is drawn while
+no pass reads the frame memory, at most 8. The cycles of the first batch
+always add to the period, those of a later batch only while it governs its
+scoring pass.
 
 When no batch governs a scoring pass, the period is N (ceil(H / LANES) + K + 1)
 plus a fixed part of 29 c1 + 101 + 27 (ceil(H / LANES) - 1) + 73 K cycles, so
@@ -443,11 +453,12 @@ batch of eight takes 286 cycles instead of 283, because the last of the eight
 solves returns 29 x 8 + 51 = 283 cycles after the pass starts, three cycles
 after the best hypothesis of the pass is known. Of the 579 cycles over the
 estimate, 21 are spent waiting for these batches and the rest are the fixed
-part. In the measured frame three batches lost a cycle on their first sample,
-which gives 4,166. At the solver's specified limits, a system every 32 cycles
-and a result within 64, the first batch of eight would take 313 cycles and each
-refinement pass N + 80, and the period for N = 1,024, H = 64 and K = 4 would be
-14,182 cycles.
+part. In the measured frame three batches each lost one read to the scoring
+stream, which gives 4,166. With every batch at its largest delay the period of
+this case is 4,163 + 8 + 7 x 11 = 4,248 cycles. At the solver's specified
+limits, a system every 32 cycles and a result within 64, the first batch of
+eight would take 313 cycles and each refinement pass N + 80, and the period
+for N = 1,024, H = 64 and K = 4 would be 14,182 cycles.
 
 Weight table
 ------------

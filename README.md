@@ -196,10 +196,13 @@ judge):
 
 - the 1.2 GHz grade's placement utilization, 65.01% against 65% (above);
 
-- with N = 256, H = 64 and K = 4 the frame takes 4,166 cycles against the
-  formula's 3,584, because the frame's fixed terms (the first batch of
-  solves, the restarts after each scoring pass, the refinement turnarounds
-  and the label pass) come to more than N at that size.
+- with N = 256, H = 64 and K = 4 the frame period is 4,163 to 4,248 cycles
+  against the formula's 3,584, because the frame's fixed terms (the first
+  batch of solves, the restarts after each scoring pass, the refinement
+  turnarounds and the label pass) come to more than N at that size. A batch
+  of solves takes one cycle more for each repeated sample and each lost
+  memory read of its first hypothesis, which gives the upper figure with all
+  eight batches at their worst (specification, Frame schedule).
 
 Open, not in `signoff/pending`:
 
