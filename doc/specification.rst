@@ -348,9 +348,12 @@ Frame schedule
 A frame passes through ingest, the first batch, ceil(H / LANES) scoring
 passes, K refinement passes and the label pass. Sampling, scoring and
 refinement are skipped when N < 3. The next frame's ingest overlaps the label
-pass: it writes row i only after the label pass has read it, and only to a bank
-that the label pass is not reading in that cycle, so ``s_axis_tready`` can drop
-for single cycles. While a batch is scored, the next batch is drawn and solved.
+pass. It writes detection i only after the label pass has read both halves of
+the detection held in its place, and only to a bank that the label pass is not
+reading in that cycle. The ingest holds two beats, so ``s_axis_tready`` stays
+low while it waits for such a read (six cycles after the frame's first two
+beats, longer while ``m_axis_tready`` is low) and drops for single cycles when
+a bank is busy. While a batch is scored, the next batch is drawn and solved.
 
 For N = 1,024, H = 64, K = 4 and LANES = 8 the frame period in back-to-back
 traffic is at most 14,500 cycles. The refinement turnaround, from the cycle in
@@ -358,10 +361,11 @@ which the last detection of a pass is accumulated to the cycle in which the
 first residual of the next pass is formed, is at most 96 cycles: 12 for drain
 and normalization, 64 for the solve, 16 to restart and 4 spare.
 
-The sizing estimate for the period is N (ceil(H / LANES) + K + 2) cycles. The
-period as the sequencer schedules it is the sum of the terms below, where c1
-is the size of the first batch and c that of the batch solved during a scoring
-pass (LANES, or fewer for the last batch).
+The sizing estimate for the period is N (ceil(H / LANES) + K + 2) cycles. For
+N of 16 and more (18 in the 1.2 GHz grade) the period as the sequencer
+schedules it is the sum of the terms below, where c1 is the size of the first
+batch and c that of the batch solved during a scoring pass (LANES, or fewer for
+the last batch).
 
 .. code-block:: text
 
@@ -377,11 +381,16 @@ pass (LANES, or fewer for the last batch).
 In back-to-back traffic the next frame arrives while the label pass reads the
 frame memory, and its last beat is written a few cycles before the label pass
 ends, so ingest adds no term of its own. The frame starts one cycle after the
-label pass ends. Its snapshot is taken during the label pass, and its history
-pass runs beside the first batch and the scoring passes (one cycle per record
-of the two slots and a few more, 452 cycles in the third case below), so
-neither adds to the period here. The history pass adds to it only when it
-outlasts the solves and passes of its frame.
+label pass ends, and not before its configuration snapshot has arrived. Its
+first detection is written 10 cycles after the label pass starts, and at the
+rated clocks the snapshot lets the frame start 18 to 21 clk cycles after that
+write (20 to 23 in the 1.2 GHz grade), depending on the phase between clk and
+hclk. A frame with N below 16 (18 in the 1.2 GHz grade) therefore starts up to
+16 - N cycles (18 - N) later than the terms give. Its history pass runs beside
+the first batch and the scoring passes (one cycle per record of the two slots
+and a few more, 452 cycles in the third case below), so it does not add to the
+period here. The history pass adds to it only when it outlasts the solves and
+passes of its frame.
 
 No detection can be scored before the first batch is solved. The first system
 of a batch reaches the solver 23 cycles after the batch starts (three draws,
@@ -474,12 +483,18 @@ status bit ``table``.
 Configuration snapshot
 ----------------------
 
-The configuration registers live in the fabric clock domain. At each frame
-start the core requests a snapshot, which the fabric side answers with the
-registers' values held stable. Sampling waits for the snapshot. While the
-fabric side is in reset the core takes the registers' reset values at once.
-The label pass copies N, the moving threshold, the velocity and the options
-when it starts, so the next frame's snapshot cannot change them.
+The configuration registers live in the fabric clock domain. A frame's
+snapshot is requested when its first detection is written to frame memory,
+when ``FRAME_COUNT`` counts the frame (in an overlapped ingest this waits for
+the label pass to read the row), and holds the writes completed up to the
+fourth hclk edge after the request. The request passes a three-stage
+synchronizer and the answer register, and the fabric side loads its held copy
+of the registers at the fifth hclk edge. The core loads the copy once the
+answer has passed its own three-stage synchronizer, and the frame does not
+start before that (see Frame schedule). While the fabric side is in reset the
+core takes the registers' reset values at once. The label pass copies N, the
+moving threshold, the velocity and the options when it starts, so the next
+frame's snapshot cannot change them.
 
 Power
 -----
