@@ -4,8 +4,10 @@ Monoceros-EME interface
 The block has two clock domains. The core clock ``clk`` (1.05 GHz, or 1.2 GHz
 in the faster speed grade) runs the
 streams and all processing. The fabric clock ``hclk`` (400 MHz, asynchronous)
-runs the AHB-Lite slave and the configuration registers. The data formats on
-the streams are in the specification.
+runs the AHB-Lite slave and the configuration registers. Each clock may run
+below its rated frequency while an ``hclk`` period stays shorter than sixteen
+``clk`` periods, the shortest spacing of two status events of one bit at the
+crossing. The data formats on the streams are in the specification.
 
 Ports
 -----
@@ -134,8 +136,11 @@ Registers
 
 Addresses are byte addresses of 32-bit words. Only word transfers are
 supported: an ``hsize`` other than 2, or an address that is not word aligned,
-ends with an error response and has no effect. An address that is not listed
-reads zero and ignores writes, with no wait and no error.
+ends with an error response at every address, listed or not, has no effect
+and sets no status bit. A word transfer to an address that is not listed reads
+zero and ignores writes, with no wait and no error. A write-only register reads
+zero, and a write to a read-only register is ignored, both without error. Bits
+outside a register's listed fields read zero.
 
 Fabric registers answer without wait states. Core registers and the weight
 table are reached through a request and acknowledge handshake with the core
@@ -233,6 +238,15 @@ domain, so their transfers take wait states.
 ``irq`` is high while any enabled status bit is set. Writing a one clears a
 bit; a set event in the same cycle wins over the clear.
 
+Bits 0 to 3 are set at most two ``clk`` cycles and four ``hclk`` cycles after
+their event, which is the transfer of the result record, or the cycle in which
+ingest writes a clamped detection to frame memory or drops a beat. The core
+passes at most one event of a bit in sixteen ``clk`` cycles and merges those in
+between, so an event that follows another of the same bit by less than sixteen
+``clk`` cycles can take up to fifteen ``clk`` cycles more. Bits 4 and 5 are set
+with the error response. ``irq`` follows an enabled bit one ``hclk`` cycle
+later.
+
 .. list-table:: Core registers and table
    :header-rows: 1
 
@@ -243,11 +257,11 @@ bit; a set event in the same cycle wins over the clear.
    * - 0x040
      - ``COMMAND``
      - WO
-     - bit 0 ``open``: enter the table-load state after the current frame; bit 1 ``commit``: leave it
+     - bit 0 ``open``: enter the table-load state once the current frame's result has been offered; bit 1 ``commit``: leave it
    * - 0x044
      - ``STATUS``
      - RO
-     - bit 0 table-load state, bit 1 table committed since reset, bit 2 frame in progress, bit 3 result waiting
+     - bit 0 table-load state, bit 1 table committed since reset, bit 2 frame in progress (from its first beat until its result is offered), bit 3 result waiting
    * - 0x048
      - ``FRAME_COUNT``
      - RO
@@ -255,27 +269,28 @@ bit; a set event in the same cycle wins over the clear.
    * - 0x04C
      - ``VELOCITY_XY``
      - RO
-     - last valid velocity, vx in 15:0, vy in 31:16
+     - last valid velocity, replaced when a valid result is offered, vx in 15:0, vy in 31:16
    * - 0x050
      - ``VELOCITY_Z``
      - RO
-     - last valid velocity, vz in 15:0
+     - vz of the same velocity in 15:0
    * - 0x054
      - ``TURNAROUND``
      - RO
-     - 15:0, largest refinement turnaround in cycles of the last frame that refined
+     - 15:0, largest refinement turnaround in cycles of the last frame that ran a second refinement pass (other frames leave it unchanged)
    * - 0x058
      - ``FRAME_CYCLES``
      - RO
-     - 15:0, cycles from the first beat of the last finished frame to its result, saturating
+     - 15:0, cycles from the acceptance of the first beat of the last finished frame to the offer of its result, saturating
    * - 0x400 to 0x5FC
      - ``TABLE``
      - WO
      - 7:0, weight entry (address - 0x400) / 4; reads return zero
 
 A ``COMMAND`` write with both bits set opens the table when it is closed and
-commits it when it is open. ``commit`` while closed and ``open`` while open or
-already requested have no effect.
+commits it when it is open. ``commit`` while closed or while an ``open`` waits
+for the current frame, and ``open`` while open or already requested, have no
+effect.
 
 AHB-Lite behaviour
 ------------------
@@ -285,8 +300,10 @@ error response takes two cycles: ``hresp`` high with ``hreadyout`` low, then
 both high. These transfers end with an error response:
 
 * a non-word size or an unaligned address;
-* any access to a core register or the table while the core is in reset, or
-  that the core has not answered when its reset reaches the fabric side;
+* any access to a core register or the table while the fabric side still
+  sees the core in reset (after ``rst_n`` rises, an access before the fourth
+  ``hclk`` edge can meet it, see Resets), or that the core has not answered
+  when its reset reaches the fabric side;
 * a table write outside the table-load state (and ``IRQ_STATUS.table`` is set).
 
 While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is low and no
@@ -309,27 +326,39 @@ reset reaches the far end of a crossing before any toggle that it disturbed.
      - minimum length
      - effect
    * - ``rst_n`` alone
-     - 20 ns (8 ``hclk`` cycles)
+     - 20 ns and 8 cycles of the slower clock
      - clears all core state: the frame in progress, both history slots, the
        last valid velocity, the frame count and the table's committed state.
        ``s_axis_tready``, ``m_axis_tvalid`` and ``res_valid`` fall in the cycle
-       the reset arrives. Fabric registers keep their values. After release the
-       core is in the table-load state and accepts no detection until a commit.
+       the reset arrives. Fabric registers keep their values, but a status
+       event may be lost when the reset follows it by less than two ``clk``
+       cycles and two ``hclk`` cycles (under 8 ns at the rated clocks), or by
+       up to fifteen ``clk`` cycles more when the pacing of its bit holds it
+       back (see Status bits). After release the core is in the table-load
+       state and accepts no detection until a commit.
    * - ``hresetn`` alone
-     - 20 ns (8 ``hclk`` cycles)
+     - 20 ns and 8 cycles of the slower clock
      - returns the fabric registers to their reset values and ends any AHB
        transfer. The core continues; a snapshot taken while the fabric side is
        in reset uses the registers' reset values. Status events in that time
        are lost.
    * - both
-     - 20 ns
+     - 20 ns and 8 cycles of the slower clock
      - both of the above
 
 Each domain's reset ends at the second rising edge of its clock after the
 reset pin rises. The first AHB transfer may start in the cycle after that edge;
 a transfer started earlier is not seen by the block, so the master waits two
-``hclk`` cycles after releasing ``hresetn``. The detection input needs no such
-rule, because ``s_axis_tready`` stays low until the weight table is committed.
+``hclk`` cycles after releasing ``hresetn``. A core register or table access
+is answered normally from the fourth ``hclk`` edge after ``rst_n`` rises,
+because at the rated clocks the core's reset ends before the second ``hclk``
+edge and then passes the fabric side's two-stage synchronizer. The master
+therefore waits three ``hclk`` cycles after releasing ``rst_n``, and an earlier
+access may end with an error and set ``IRQ_STATUS.core_reset``. When two
+``clk`` periods are not shorter than an ``hclk`` period, the wait lasts until
+the fourth ``hclk`` edge after the core's reset ends. The detection input needs
+no such rule, because ``s_axis_tready`` stays low until the weight table is
+committed.
 
 A transfer cut by either reset is never applied after the reset ends. A table
 write or command cut by ``hresetn`` may or may not have reached the core; the
@@ -356,10 +385,13 @@ Shared resources
      - history points of a frame first
    * - weight table
      - table write and a frame
-     - table writes only in the table-load state, which no frame overlaps
+     - table writes only in the table-load state, which no frame's scoring or
+       refinement overlaps
    * - ``COMMAND.open`` and a first beat
-     - in the same cycle
-     - the beat starts its frame; the table-load state follows that frame
+     - a write and a frame start
+     - no frame starts after a ``COMMAND.open`` write has completed. A frame
+       started before it is processed first, and the table-load state follows
+       once its result has been offered
    * - configuration register and snapshot
      - a write and the snapshot of a frame start
      - the order is free: the frame takes either value, and the next frame

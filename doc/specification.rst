@@ -71,7 +71,7 @@ inclusive.
    * - 87:80
      - age in frames (zero for points of the current frame)
    * - 88
-     - moving
+     - moving (zero for history points)
    * - 89
      - history point
    * - 90
@@ -151,14 +151,16 @@ Field checks: a cosine outside -1024 to 1024 is clamped to that range, and a
 Doppler of -32768 becomes -32767. Either sets the detection's field flag (point
 bit 90) and the sticky status bit ``field``. Beats past the 1,024th of a frame
 are accepted and dropped, the frame keeps N = 1,024 and the sticky status bit
-``overflow`` is set. Detection i is stored in frame memory bank i mod 4, row
+``overflow`` is set. A dropped beat sets no field flag or status bit but
+``overflow``. Detection i is stored in frame memory bank i mod 4, row
 i div 4, with the checked low half and the unchanged high half.
 
 Hypotheses
 ----------
 
 H is the ``HYPOTHESES`` register clamped to 1..64; K is ``PASSES`` (0 to 15).
-A frame with N < 3 skips sampling, scoring and refinement.
+A frame with N < 3 skips sampling, scoring and refinement, and its result is
+invalid.
 
 The sampler uses a 32-bit Galois LFSR. One step is
 ``s = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 0)``. At each frame the state starts at
@@ -329,10 +331,11 @@ valid velocity at its start:
    x' = sat16(x - Dx)                   (likewise y', z')
 
 T_FRAME is unsigned with an LSB of 2^-16 s. The pass emits the older slot's
-records (age 2) and then the younger slot's (age 1), each shifted, as history
-points. It writes the younger slot's records back shifted with age 2 and frees
-the older slot, into which the label pass of frame n stores its static points.
-With ``OPTIONS.history`` clear the pass updates the slots but emits nothing.
+records (age 2) and then the younger slot's (age 1), each slot's records in
+record order and shifted, as history points. It writes the younger slot's
+records back shifted with age 2 and frees the older slot, into which the label
+pass of frame n stores its static points. With ``OPTIONS.history`` clear the
+pass updates the slots but emits nothing.
 
 Output order
 ------------
@@ -340,7 +343,8 @@ Output order
 For each frame the point stream carries the frame's history points first, then
 its N labeled points in detection order, with ``m_axis_tlast`` on the last
 labeled point. The result record of frame n is offered before the label pass of
-frame n starts, and the label pass waits for it to be taken.
+frame n starts, and the label pass waits for it to be taken. The result is
+offered whether or not the frame's history points have been taken.
 
 Frame schedule
 --------------
@@ -475,8 +479,9 @@ Weight table
 Every lane and the reweighting accumulator hold their own copy of the
 128-entry table, written together. A core reset clears every copy to zero. The table can change only in the table-load
 state. A core reset or a ``COMMAND.open`` write enters that state once the
-current frame has ended (at once after reset). In it ``s_axis_tready`` is low,
-table writes are accepted, and a ``COMMAND.commit`` write leaves it. A table
+current frame's result has been offered (at once after reset). In it
+``s_axis_tready`` is low, table writes are accepted, and a ``COMMAND.commit``
+write leaves it. The label pass uses no weight and can overlap it. A table
 write outside that state completes with an error response and sets the sticky
 status bit ``table``.
 
