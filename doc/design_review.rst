@@ -146,13 +146,12 @@ specification and the run that covers it. Run names are the testbench's
        redundant term in which the raw reset stays live with ``test_mode``
        held low.
      - medium
-     - The stages now load the pin's level asynchronously while
-       ``test_mode`` is high or the pin is low, so the synchronizer's output
-       is its second stage alone and in test mode the reset still follows its
-       pin both ways. A clear and a set as two asynchronous controls were
-       tried first; the sign-off mutation tool cannot read a register with
-       two. In RTL simulation a pin that rises while ``test_mode`` stays high
-       reaches the stages at the next clock edge, in the netlist at once.
+     - The pin sets both stages asynchronously, and the synchronizer's
+       output is the second stage, held low while ``test_mode`` and the pin
+       are both high, so in test mode the reset follows its pin both ways and
+       outside test mode it is the second stage alone.
+       A clear and a set as two asynchronous controls on each stage cannot be
+       read by the RTL reader of sign-off's mutation and RTL checks.
      - sign-off ``crossings``; ``reset_both`` (scan mode under both resets),
        ``make reset-fourstate``
    * - C8

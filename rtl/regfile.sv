@@ -147,8 +147,10 @@ module regfile (
   assign core_target   = (haddr[11:5] == 7'b000_0010 && haddr[4:2] != 3'b111) || haddr[11:9] == 3'b010;
   assign fabric_target = haddr[11:6] == 6'd0 && haddr[5:2] <= WORD_IRQ_ENABLE;
 
+  // the core copies these some clk cycles after the request; an address phase taken while the fabric side
+  // is in reset, with hreadyout forced high, would otherwise replace them under a request already sent
   always_ff @(posedge hclk) begin
-    if (accept) begin
+    if (accept && !fabric_reset) begin
       held_word  <= haddr[11:2];
       held_write <= hwrite;
     end

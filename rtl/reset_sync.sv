@@ -7,23 +7,20 @@ module reset_sync (
 
   logic stage1;
   logic stage2;
-  logic load;
-
-  // in test mode the stages load the pin's level at once, so the reset follows its pin both ways; a mux
-  // behind the stages would let the raw reset reach every register that the reset feeds
-  assign load = !async_reset_n || test_mode;
 
   // assert at once, release on the second edge
-  always_ff @(posedge clk or posedge load) begin
-    if (load) begin
-      stage1 <= !async_reset_n;
-      stage2 <= !async_reset_n;
+  always_ff @(posedge clk or negedge async_reset_n) begin
+    if (!async_reset_n) begin
+      stage1 <= 1'b1;
+      stage2 <= 1'b1;
     end else begin
       stage1 <= 1'b0;
       stage2 <= stage1;
     end
   end
 
-  assign reset = stage2;
+  // test mode releases with the pin; the pin's term is dead while test_mode is low, so outside test the
+  // reset is the second stage alone
+  assign reset = stage2 && !(test_mode && async_reset_n);
 
 endmodule

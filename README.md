@@ -224,8 +224,6 @@ Known:
 - a core register or table access before the fourth `hclk` edge after
   `rst_n` rises may end with an error, because the fabric side sees the
   core's reset through its own two-stage synchronizer;
-- in RTL simulation the reset synchronizer's test-mode release reaches its
-  stages at the next clock edge, in the netlist at once (C7);
 - in the 1.05 GHz grade the hold repair pads ends that meet its margin
   narrowly: by the hold report's estimate about 1,200 of the 1,631 buffers
   would not be needed at FF on the release's extraction. The 1.2 GHz grade
