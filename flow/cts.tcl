@@ -89,6 +89,46 @@ proc raise_late_taps {targets} {
   }
 }
 
+# a macro clocked early takes its buffer's input one level further down the tree, from the tree buffer below
+# its tap that lies nearest to it; the read data leave the macro 196 ps after its clock, but a macro tapped
+# 66 ps ahead of its target left its read registers, two gates further down, 11 ps short of hold at SS
+proc lower_early_taps {targets} {
+  global block sram_pins sram_clock_tolerance
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set moved 0
+    for {set index 0} {$index < [llength $sram_pins]} {incr index} {
+      set pin [lindex $sram_pins $index 0]
+      set buffer [$block findInst "sram_clock_buffer_$index"]
+      set arrival [late_arrival [[$pin getInst] getName]/clk slow]
+      if {$arrival >= [lindex $targets $index] - $sram_clock_tolerance} { continue }
+      set box [$pin getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set lower ""
+      set nearest 0
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {![tree_cell $inst] || [string match sram_clock_buffer_* [$inst getName]]} { continue }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} { continue }
+        lassign [$inst getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$lower eq "" || $distance < $nearest} {
+          set lower $net
+          set nearest $distance
+        }
+      }
+      if {$lower eq ""} { continue }
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect $lower
+      incr moved
+    }
+    if {!$moved} { break }
+  }
+}
+
 set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set targets {}
 set index 0
@@ -142,6 +182,7 @@ for {set index 0} {$index < [llength $sram_pins]} {incr index} {
 signoff_estimate $repair_estimate
 puts "cts: SRAM leads needed at SS, ps: [join $retargeted {, }]"
 raise_late_taps $targets
+lower_early_taps $targets
 estimate_parasitics -placement
 foreach entry $sram_pins {
   set pin [lindex $entry 0]
