@@ -73,8 +73,7 @@
       "+test=reset_fabric",
       "+test=reset_cdc",
       "+test=reset_both +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_cut_write",
-      "+test=reset_test_mode",
+      "+test=reset_between_edges",
       "+test=rounding"
     ]
   },

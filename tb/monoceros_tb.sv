@@ -229,6 +229,7 @@ module monoceros_tb;
   // bookkeeping
   string test_name = "";
   int errors = 0;
+  int reported = 0;
   longint cycle = 0;
   longint last_progress = 0;
   longint cycle_limit = 400000;
@@ -240,7 +241,8 @@ module monoceros_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= REPORT_MAX) begin
+    reported++;
+    if (reported <= REPORT_MAX) begin
       $display("%t ERROR %s", $realtime, message);
     end
   endfunction
@@ -1084,6 +1086,10 @@ module monoceros_tb;
     #(reset_length);
     rst_n = 1'b1;
     hresetn = 1'b1;
+    set_up(value, values);
+  endtask
+
+  task automatic set_up(config_t value, logic [7:0] values [128]);
     repeat (6) @(posedge hclk);
     write_config(value);
     reg_write(ADDRESS_IRQ_ENABLE, 32'h3F);
@@ -2437,7 +2443,7 @@ module monoceros_tb;
   endtask
 
   // a table write cut by hresetn, with the next write's address phase held on the bus
-  task automatic run_reset_cut_write();
+  task automatic cut_write_sweeps();
     config_t value;
     logic [127:0] beats [$];
     int velocity [3];
@@ -2512,6 +2518,7 @@ module monoceros_tb;
       end
     end
     note($sformatf("TABLE held: %0d of 62 cut writes changed entry 0", changed));
+    scene.moving_percent = 20;
     table_write(5, 8'h00, status);
     merge_worlds();
     commit_table();
@@ -2549,20 +2556,31 @@ module monoceros_tb;
     commit_table();
   endtask
 
-  // scan mode from the start, so that each reset reaches the registers from its pin
-  task automatic run_reset_test_mode();
+  // scan mode raised under both resets, so that each reset reaches the registers from its pin
+  task automatic test_mode_resets();
     config_t value;
     logic [127:0] beats [$];
     int velocity [3];
     ahb_status_t status;
     logic [31:0] seen;
 
-    test_mode = 1'b1;
     value = reset_config();
     value.hypotheses = 7'd8;
     value.passes = 4'd1;
     value.seed = 32'h5CA4_0001;
-    bring_up(RESET_MINIMUM, value, table_cauchy);
+
+    // both resets, test_mode raised before the release
+    settle_between_edges();
+    rst_n = 1'b0;
+    hresetn = 1'b0;
+    model_core_reset();
+    fabric_reset_model();
+    test_mode = 1'b1;
+    #(RESET_MINIMUM);
+    clear_of_edges();
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    set_up(value, table_cauchy);
 
     // hresetn in each cycle of an error response
     for (int k = 0; k < 2; k++) begin
@@ -2619,6 +2637,16 @@ module monoceros_tb;
     check_core_registers("reset_test_mode");
     irq_uncertain = '1;
     check_irq("reset_test_mode");
+  endtask
+
+  // resets asserted between clock edges, first in normal operation and then in scan mode
+  task automatic run_reset_between_edges();
+    cut_write_sweeps();
+
+    // the second part keeps its own report limit
+    note("both resets, then test_mode high");
+    reported = 0;
+    test_mode_resets();
   endtask
 
   // Each system puts one product of its solve on a tie, on a half with bit 9 as
@@ -2787,8 +2815,7 @@ module monoceros_tb;
       "reset_fabric": run_reset_fabric();
       "reset_cdc": run_reset_cdc();
       "reset_both": run_reset_both();
-      "reset_cut_write": run_reset_cut_write();
-      "reset_test_mode": run_reset_test_mode();
+      "reset_between_edges": run_reset_between_edges();
       "rounding": run_rounding();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
