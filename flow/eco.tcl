@@ -178,6 +178,68 @@ signoff_estimate $repair_estimate
 # last setup and limit misses at the slow corner, repaired on extracted wires and routed again; hold follows
 # in a session of the fast corner
 repair_routed $eco_setup_margin skip $build/eco_drc.rpt
+
+# slews on the test_mode net
+# test_mode is a constant in both modes, so no repair reads the slews of its net and buffers, but sign-off
+# reads them with the constants left aside; at the 1.2 GHz grade its port buffer drove a 230 um wire to
+# 0.344 ns at SS (run r61). A buffer of the net whose loads come near the limit takes the size twice as
+# strong in its threshold voltage.
+proc test_mode_buffers {block} {
+  set found {}
+  set nets [list [[$block findBTerm test_mode] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} { continue }
+      lappend found [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
+signoff_estimate 0
+extract_for_timing
+unset_case_analysis [get_ports test_mode]
+set_max_transition [expr {$vt_slew_share * $slew_limit}] [current_design]
+set test_buffers [test_mode_buffers $block]
+set stronger {}
+foreach name $test_buffers {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  if {$worst < $vt_slew_share * $slew_limit} { continue }
+  set master [[[$block findInst $name] getMaster] getName]
+  if {![regexp {^BUFx([0-9]+)f?(_ASAP7_75t_[A-Z]+)$} $master -> drive vt]} { continue }
+  set target [lindex [get_lib_cells -quiet [list */BUFx[expr {2 * $drive}]$vt */BUFx[expr {2 * $drive}]f$vt]] 0]
+  if {$target eq ""} { continue }
+  lappend stronger [list $name $master [get_name $target] [format %.0f $worst]]
+}
+read_sdc $::env(SDC)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+if {[llength $stronger]} {
+  global_route -start_incremental
+  set touched {}
+  foreach entry $stronger {
+    lassign $entry name from to
+    replace_cell [get_cells $name] [get_lib_cells */$to]
+    foreach iterm [[$block findInst $name] getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} { lappend touched [$iterm getNet] }
+    }
+  }
+  foreach net [lsort -unique $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build/eco_test_mode_drc.rpt
+}
+puts "eco: [llength $test_buffers] buffers on test_mode, [llength $stronger] made stronger: $stronger"
+signoff_estimate $repair_estimate
 set markers [mend_route_markers]
 puts "eco: $markers router markers left"
 
