@@ -301,7 +301,7 @@ both high. These transfers end with an error response:
 
 * a non-word size or an unaligned address;
 * any access to a core register or the table while the fabric side still
-  sees the core in reset (after ``rst_n`` rises, an access before the fourth
+  sees the core in reset (after ``rst_n`` rises, an access before the fifth
   ``hclk`` edge can meet it, see Resets), or that the core has not answered
   when its reset reaches the fabric side;
 * a table write outside the table-load state (and ``IRQ_STATUS.table`` is set).
@@ -350,13 +350,14 @@ Each domain's reset ends at the second rising edge of its clock after the
 reset pin rises. The first AHB transfer may start in the cycle after that edge;
 a transfer started earlier is not seen by the block, so the master waits two
 ``hclk`` cycles after releasing ``hresetn``. A core register or table access
-is answered normally from the fourth ``hclk`` edge after ``rst_n`` rises,
-because at the rated clocks the core's reset ends before the second ``hclk``
-edge and then passes the fabric side's two-stage synchronizer. The master
-therefore waits three ``hclk`` cycles after releasing ``rst_n``, and an earlier
-access may end with an error and set ``IRQ_STATUS.core_reset``. When two
-``clk`` periods are not shorter than an ``hclk`` period, the wait lasts until
-the fourth ``hclk`` edge after the core's reset ends. The detection input needs
+is answered normally from the fifth ``hclk`` edge after ``rst_n`` rises: the
+core's reset ends, and then passes the fabric side's two-stage synchronizer.
+At the rated clocks the fourth edge serves unless a synchronizer stage
+resolves late, and the fifth allows for one that does. The master therefore
+waits four ``hclk`` cycles after releasing ``rst_n``, and an earlier access
+may end with an error and set ``IRQ_STATUS.core_reset``. When two ``clk``
+periods are not shorter than an ``hclk`` period, the wait lasts until the
+fourth ``hclk`` edge after the core's reset ends. The detection input needs
 no such rule, because ``s_axis_tready`` stays low until the weight table is
 committed.
 

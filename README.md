@@ -221,7 +221,7 @@ Open, not in `signoff/pending`:
 Known:
 
 - an AHB master must wait two `hclk` cycles after releasing `hresetn`;
-- a core register or table access before the fourth `hclk` edge after
+- a core register or table access before the fifth `hclk` edge after
   `rst_n` rises may end with an error, because the fabric side sees the
   core's reset through its own two-stage synchronizer;
 - in the 1.05 GHz grade the hold repair pads ends that meet its margin
