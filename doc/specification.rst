@@ -530,13 +530,13 @@ Size
 ----
 
 The plan's estimate was about 85,000 placed cells. With LANES = 8, the
-smallest array that meets the frame-period limit, synthesis gives 83,980
-standard cells beside the sixteen macros, and the routed block holds 97,123
-standard cells and 2,563 tap cells (run r36, release 1.1), which is the
-block's size. The layout adds 13,143 cells, mostly buffers. Scan replacement,
+smallest array that meets the frame-period limit, synthesis gives 84,905
+standard cells beside the sixteen macros, and the routed block holds 97,094
+standard cells and 2,563 tap cells (run r62, release 1.3), which is the
+block's size. The layout adds 12,189 cells, mostly buffers. Scan replacement,
 routing and the threshold-voltage stage change no count.
 
-.. list-table:: Standard cells by stage and cause (run r36)
+.. list-table:: Standard cells by stage and cause (run r62)
    :header-rows: 1
 
    * - stage
@@ -546,59 +546,55 @@ routing and the threshold-voltage stage change no count.
    * - synthesis
      -
      -
-     - 83,980
+     - 84,905
    * - placement
-     - placer buffering 5,077, ``scan_en`` tree 1,588, port buffers 457,
-       rebuilt logic 183, design repair and tie cells 147, lockup latches 6
-     - 637 synthesized cells
-     - 90,801
+     - placer buffering 4,957, ``scan_en`` tree 1,765, port buffers 434,
+       design repair and tie cells 131, rebuilt logic 124, lockup latches 8
+     - 602 synthesized cells
+     - 91,722
    * - clock trees
-     - setup buffers 2,643, clock trees 1,962 (``clk`` 1,864, ``hclk`` 82,
-       SRAM clock taps 16), rebuilt logic 1,813, hold buffers of the setup
-       repair 744, ``scan_en`` tree 189
-     - 1,137 synthesized, 531 ``scan_en`` buffers, 452 placer buffers and 50
+     - setup buffers 2,220, clock trees 1,944 (``clk`` 1,849, ``hclk`` 79,
+       SRAM clock taps 16), rebuilt logic 1,525, hold buffers of the setup
+       repair 548, ``scan_en`` tree 154
+     - 1,096 synthesized, 637 ``scan_en`` buffers, 447 placer buffers and 38
        others
-     - 95,982
+     - 95,895
    * - global routing
-     - rebuilt logic 293, hold buffers of the setup repair 114, setup buffers
-       82, design repair and tie cells 60
-     - 307 setup buffers, 160 synthesized, 111 rebuilt, 76 placer buffers and
-       23 others
-     - 95,854
+     - setup buffers 79, design repair and tie cells 70, hold buffers of the
+       setup repair 13
+     - 177 setup buffers, 50 placer buffers, 30 synthesized and 20 others
+     - 95,780
    * - hold
-     - hold buffers 1,631
-     - the 839 hold buffers of earlier stages
-     - 96,646
+     - hold buffers 1,329
+     - the 545 hold buffers of earlier stages
+     - 96,564
    * - ECO
-     - long-wire and slew buffers 477
+     - long-wire and slew buffers 529, a hold buffer
      -
-     - 97,123
+     - 97,094
 
-The routed block holds 1,631 hold buffers. By the endpoint that each one
+The routed block holds 1,330 hold buffers. By the endpoint that each one
 feeds they are at SRAM inputs none, scan inputs (SI pins and lockup latches)
-253, port inputs 239 and other endpoints 1,139. Hold is repaired once, after
+174, port inputs 518 and other endpoints 638. Hold is repaired once, after
 global routing, at FF on the timer's own reading, and the scan chains pass
-between clock gates about once a gate (1,370 links between gates against
-19,797 within one leaf, which carry none). A stream input's endpoint sits
-behind 3.2 hold buffers on average (1.1 with the larger delay cells of run
-r32), because the inputs' minimum delay of zero counts from the mean clock
-arrival. Of the other endpoints, 480 buffers sit between
-registers under three clock gates, which the repair pads where hold is met
-narrowly. The placer's own buffering and the ``scan_en`` tree (1,246 buffers
-for 23,619 pins) are the other large additions. The cell report (``make
-cell-report``) and the hold report (``make hold-report``) give these figures
-for any built run.
+between clock gates about once a gate (1,375 links between gates against
+19,778 within one leaf, which carry none). A stream input's endpoint sits
+behind 4.3 hold buffers on average, because the inputs' minimum delay of
+zero counts from the mean clock arrival. The placer's own buffering and the
+``scan_en`` tree (1,282 buffers for 23,619 pins) are the other large
+additions. The cell report (``make cell-report``) and the hold report
+(``make hold-report``) give these figures for any built run.
 
-The 1.2 GHz grade's synthesis gives 85,522 standard cells, and its routed
-block (run r54) holds 101,059 standard cells and the same 2,563 tap cells.
-Against the 1.05 GHz grade (run r36) it holds more cells of the setup
-repairs, 4,917 buffers and 3,899 cells of rebuilt logic against 2,418 and
-2,144, and 4,190 SLVT cells against 1,623. It holds 1,318 hold buffers, at
-SRAM inputs 4, scan inputs 214, port inputs 298 and other endpoints 802. Its
-last hold stage takes out the hold stage's cells that leave 5 ps of hold
-slack beyond their own delay at FF (893 of 1,327), and its repair to a 5 ps
-margin then adds 858, mostly one in front of an endpoint. Both hold stages
-leave the input ports' nets and buffers as they are.
+The 1.2 GHz grade's synthesis gives 86,995 standard cells, and its routed
+block (run r63) holds 101,426 standard cells and the same 2,563 tap cells.
+Against the 1.05 GHz grade (run r62) it holds more cells of the setup
+repairs, 4,809 buffers and 2,629 cells of rebuilt logic against 2,122 and
+1,615, and 3,440 SLVT cells against 1,006. It holds 352 hold buffers, at
+SRAM inputs none, scan inputs 51, port inputs 188 and other endpoints 113.
+Its last hold stage takes out the hold cells that leave 5 ps of hold slack
+beyond their own delay at FF (1,158 of 1,505), and its repair to a 5 ps
+margin then adds none. Both hold stages leave the input ports' nets and
+buffers as they are.
 
 Floorplan
 ---------
@@ -676,11 +672,14 @@ mean register arrival at SS by 60 ps. The tree stage then reads the hold
 slack of the macro's inputs at SS and at FF on the timer's own reading, takes
 the lead that leaves 20 ps of it at each corner (the larger, at SS), and taps
 the macro again. The read data leave the macro 196 ps after its clock at the
-earliest, so they ask for no lead. In run r36 every macro needed none, so
-each is tapped for the mean arrival. A tap moves by one level of the ungated
-tree, about 40 ps at SS, so the macros still lead the mean by 24.6 to 67.8 ps
-at SS and 9.7 to 41.0 ps at FF (r19: 43.6 to 116.1 and 19.2 to 74.7 ps), and
-their inputs take no hold buffer.
+earliest, so they ask for no lead. A macro still clocked more than 15 ps
+after its target takes its buffer's input one level higher, and one clocked
+more than 15 ps before it one level lower, from the tree buffer below its tap
+that lies nearest to it, because its read registers can sit two clock gates
+further down the tree than the mean register. In run r62 every macro needed
+no lead, so each is tapped for the mean arrival, and at the tree stage the
+macros are clocked from 15.0 ps before the mean to 20.4 ps after it at SS.
+Their inputs take no hold buffer.
 
 Port budgets count from the mean clock arrival, so the registers at the ports
 are held near it. After the tree, a port register clocked more than 15 ps
@@ -694,8 +693,8 @@ register is never hung alone on the net above its leaf, whose long stub to the
 trunk would break the clock slew limit. The leaf of a port
 register more than 25 ps early takes one buffer more. Only one buffer of a
 branch moves in a round. Arrivals are taken midway between early and late,
-as the mean is. The target is 30 ps at SS and FF, and run r36 meets it with
-21.9 ps at SS and 16.3 ps at FF.
+as the mean is. The target is 30 ps at SS and FF, and run r62 meets it with
+24.8 ps at SS and 14.0 ps at FF.
 
 The eight scan chains are stitched again once the tree exists. Each takes
 whole clock gates, in bands of gates from south to north, with the chain
@@ -718,7 +717,10 @@ from the extraction (0.5 ps on run r19). It uses the smallest RVT delay cell
 (HB1), whose slews it keeps under 40 ps at FF; the larger delay cells, used in
 run r32, put up to 104 ps at SS in front of a stream input's port buffer.
 After routing, the ECO repairs setup at SS
-alone and then hold at FF alone, to a margin of 1 ps.
+alone and then hold at FF alone, to a margin of 1 ps. Between the two it
+times the ``test_mode`` net with the constant lifted, which no repair does
+otherwise, and a buffer of that net whose loads read more than 288 ps takes
+the size twice as strong.
 
 The 1.2 GHz grade (``GRADE=1200``) differs from this in four settings of the
 flow, each named with the run that called for it in the grade's run record.
