@@ -669,6 +669,7 @@ module monoceros_tb;
   // AHB-Lite master
 
   event ahb_address_taken;
+  realtime ahb_address_time = 0.0;
   int ahb_wait_cycles = 0;
   table_state_t table_state = TABLE_UNKNOWN;
   bit core_reset_window = 1'b0;
@@ -711,6 +712,7 @@ module monoceros_tb;
         return;
       end
     end
+    ahb_address_time = $realtime;
     -> ahb_address_taken;
     @(negedge hclk);
     hsel = 1'b0;
@@ -1173,6 +1175,163 @@ module monoceros_tb;
     @(posedge hclk);
     #(scene.random_real(0.2, 0.5));
     clear_of_edges();
+  endtask
+
+  // release edges
+
+  // Edges are predicted from the measured ones, because each half period is rounded to the time precision
+  // and clk then drifts from its nominal period (0.4165 ns runs as 0.417 ns).
+  realtime clk_rise = 0.0;
+  realtime clk_step = 1.0;
+  realtime hclk_rise = 0.0;
+  realtime hclk_step = HCLK_PERIOD;
+
+  always @(posedge clk) begin
+    clk_step = $realtime - clk_rise;
+    clk_rise = $realtime;
+  end
+
+  always @(posedge hclk) begin
+    hclk_step = $realtime - hclk_rise;
+    hclk_rise = $realtime;
+  end
+
+  function automatic realtime rise_after(realtime now, realtime last, realtime step);
+    realtime rise;
+    rise = last + step * $ceil((now - last) / step);
+    if (rise <= now) rise = rise + step;
+    return rise;
+  endfunction
+
+  function automatic real rise_distance(realtime now, realtime last, realtime step);
+    real phase;
+    phase = (now - last) - step * $floor((now - last) / step);
+    return (phase < step - phase) ? phase : step - phase;
+  endfunction
+
+  function automatic bit clear_of_rises(realtime now);
+    return rise_distance(now, clk_rise, clk_step) >= 0.02 && rise_distance(now, hclk_rise, hclk_step) >= 0.02;
+  endfunction
+
+  task automatic wait_until(realtime moment);
+    if (moment > $realtime) #(moment - $realtime);
+  endtask
+
+  // an hclk rise plus the offset, moved on until it is clear of both clocks and the two clk rises after it
+  // are clear of hclk
+  function automatic realtime release_at(real offset);
+    realtime pin_rise;
+    realtime clk_first;
+    pin_rise = rise_after($realtime + RESET_MINIMUM + 2.0, hclk_rise, hclk_step) + offset;
+    forever begin
+      clk_first = rise_after(pin_rise, clk_rise, clk_step);
+      if (clear_of_rises(pin_rise) && rise_distance(clk_first, hclk_rise, hclk_step) >= 0.02
+          && rise_distance(clk_first + clk_step, hclk_rise, hclk_step) >= 0.02) begin
+        return $rtoi(pin_rise * 1000.0 + 0.5) / 1000.0;
+      end
+      pin_rise = pin_rise + 0.013;
+    end
+  endfunction
+
+  // the pin falls a little more than the minimum length before it rises
+  task automatic reset_pin_fall(realtime pin_rise);
+    wait_until(pin_rise - RESET_MINIMUM - 1.0);
+    while (!clear_of_rises($realtime)) #0.013;
+  endtask
+
+  // a core read on the first hclk edge that can answer it normally, or on the edge before, which must err
+  task automatic core_release_trial(realtime pin_rise, bit on_time, output bit split);
+    realtime clk_second;
+    realtime first_good;
+    realtime address_edge;
+    logic [31:0] seen;
+    ahb_status_t status;
+
+    reset_pin_fall(pin_rise);
+    rst_n = 1'b0;
+    model_core_reset();
+    core_reset_window = 1'b1;
+    table_state = TABLE_OPEN;
+    wait_until(pin_rise);
+    rst_n = 1'b1;
+
+    // the core's reset falls at the second clk rise, then passes two hclk stages
+    clk_second = rise_after($realtime, clk_rise, clk_step) + clk_step;
+    first_good = rise_after(clk_second, hclk_rise, hclk_step) + 2.0 * hclk_step;
+    split = rise_after(clk_second - clk_step, hclk_rise, hclk_step) < clk_second;
+    address_edge = on_time ? first_good : first_good - hclk_step;
+
+    wait_until(address_edge - 0.75 * hclk_step);
+    bus_transfer(1'b0, ADDRESS_STATUS, 32'h0, 3'd2, 1'b1, seen, status);
+    if (ahb_address_time < address_edge - 0.01 || ahb_address_time > address_edge + 0.01) begin
+      fail($sformatf("bench: address phase at %t, planned for %t", ahb_address_time, address_edge));
+    end
+    if (on_time && (status != AHB_OKAY || seen != 32'h1)) begin
+      fail($sformatf("read of STATUS on the hclk edge at %t ended with %s and %h, expected OKAY and 00000001 (rst_n rose at %t, second clk rise after it at %t)",
+                     address_edge, status.name(), seen, pin_rise, clk_second));
+    end
+    if (!on_time && status != AHB_ERROR) begin
+      fail($sformatf("read of STATUS on the hclk edge at %t ended with %s, expected an error because the core's reset ends at the second clk rise after rst_n rose (rst_n rose at %t, second clk rise at %t)",
+                     address_edge, status.name(), pin_rise, clk_second));
+    end
+  endtask
+
+  // a SEED write on the second hclk edge after hresetn rises, which the block must not see, or on the third
+  task automatic fabric_release_trial(realtime pin_rise, bit on_time, logic [31:0] value);
+    realtime address_edge;
+    logic [31:0] ignored;
+    ahb_status_t status;
+
+    reset_pin_fall(pin_rise);
+    hresetn = 1'b0;
+    fabric_reset_model();
+    wait_until(pin_rise);
+    hresetn = 1'b1;
+    fabric_release_time = $realtime;
+
+    address_edge = rise_after($realtime, hclk_rise, hclk_step) + (on_time ? 2.0 : 1.0) * hclk_step;
+    wait_until(address_edge - 0.75 * hclk_step);
+    bus_transfer(1'b1, ADDRESS_SEED, value, 3'd2, on_time, ignored, status);
+    if (ahb_address_time < address_edge - 0.01 || ahb_address_time > address_edge + 0.01) begin
+      fail($sformatf("bench: address phase at %t, planned for %t", ahb_address_time, address_edge));
+    end
+    if (status != AHB_OKAY) begin
+      fail($sformatf("write of SEED on the hclk edge at %t ended with %s", address_edge, status.name()));
+    end
+    reg_expect(ADDRESS_SEED, config_read(ADDRESS_SEED),
+               $sformatf("SEED after a write of %h on the %s hclk edge after hresetn rose at %t", value,
+                         on_time ? "third" : "second", pin_rise));
+  endtask
+
+  // each reset ends at the second rising edge of its own clock after its pin rises
+  task automatic release_edge_sweeps();
+    bit split;
+    int split_count;
+
+    #(RESET_MINIMUM);
+    while (!clear_of_rises($realtime)) #0.013;
+    rst_n = 1'b1;
+    hresetn = 1'b1;
+    repeat (8) @(posedge hclk);
+    reg_expect(ADDRESS_STATUS, 32'h1, "status after reset");
+
+    // hresetn over the hclk period
+    for (int k = 0; k < 20; k++) begin
+      fabric_release_trial(release_at(0.02 + 0.25 * (k / 2)), k[0], 32'h5EED_0000 + 32'(k));
+    end
+    check_irq("release of hresetn");
+
+    // rst_n over the hclk period, each offset twice
+    split_count = 0;
+    for (int k = 0; k < 200; k++) begin
+      core_release_trial(release_at(0.025 * (k / 2)), k[0], split);
+      if (split && !k[0]) split_count++;
+    end
+    note($sformatf("rst_n released at 200 phases, %0d of the 100 early reads with an hclk edge between the first two clk rises",
+                   split_count));
+    if (split_count == 0) fail("bench: no release put an hclk edge between the first two clk rises after rst_n");
+    core_reset_window = 1'b0;
+    check_irq("release of rst_n");
   endtask
 
   function automatic monoceros_model predict_with(logic [127:0] beats [$], config_t value);
@@ -2026,6 +2185,7 @@ module monoceros_tb;
     value.hypotheses = 7'd8;
     value.passes = 4'd2;
     value.seed = 32'hC04E_0001;
+    release_edge_sweeps();
     bring_up(RESET_MINIMUM, value, table_cauchy);
     point_ready_mode = READY_RANDOM;
     ready_percent = 70;
@@ -2393,13 +2553,6 @@ module monoceros_tb;
     check_irq("reset_both");
   endtask
 
-  // time of the last rising edge of clk
-  realtime clk_rise_time = 0.0;
-
-  always @(posedge clk) begin
-    clk_rise_time = $realtime;
-  end
-
   // A master that hresetn does not reset writes data at address and, as AHB-Lite allows, drives its
   // next address phase (a write at next_address) during the wait states. hresetn falls offset after
   // the edge at which the core access starts, so hreadyout rises with that address phase on the bus.
@@ -2417,7 +2570,7 @@ module monoceros_tb;
     hwdata = data;
     haddr = next_address;
     @(posedge hclk);
-    clk_phase = clk_rise_time + clk_period - $realtime;
+    clk_phase = clk_rise + clk_period - $realtime;
     if (hreadyout) fail($sformatf("bench: write at %h without wait states", address));
     fork
       begin
