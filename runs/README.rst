@@ -473,12 +473,75 @@ gcell edges over their adjusted capacity at global routing.
      - 0 router markers, deck clean
      - 17,036.1 standard cells
 
+   * - r57
+     - working tree before 22b8dfc, 1.05 GHz grade: the mended RTL with each synchronizer stage under an asynchronous set and clear
+     - threshold-voltage stage, stopped on hold at SS (frame-memory bank 3's high macro tapped 66 ps early)
+     - +23.3 (flow, SS)
+     - 0
+     - -11.1 at SS (flow)
+     - not kept
+     - not routed to the end
+     - not kept
+   * - r58
+     - as r57, 1.2 GHz grade
+     - GDS; ``signoff --only slack,electrical``: setup and slew failed
+     - -87.8 (sign-off; 123 of 47,018 endpoints)
+     - not kept
+     - +8.4 (sign-off)
+     - not kept
+     - 0 router markers
+     - not kept
+   * - r59
+     - r57 from the tree stage on, with 497d77b's early SRAM taps lowered
+     - ECO stage, stopped when the synchronizer's RTL form changed
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r60
+     - working tree before 22b8dfc with 497d77b, 1.05 GHz grade: the synchronizer as committed in 22b8dfc
+     - GDS; ``signoff --only slack,electrical`` passed; route check, power and placement checks passed
+     - +28.0 (sign-off)
+     - 0
+     - +11.0 (sign-off)
+     - 70 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - 16,646.5 standard cells
+   * - r61
+     - as r60, 1.2 GHz grade
+     - GDS; ``signoff --only slack,electrical``: slack passed, electrical failed (0.344 ns behind ``test_mode``'s port buffer)
+     - +14.0 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 336 edges at the end of global routing, none short of tracks
+     - 0 router markers
+     - not kept
+   * - r62
+     - fb12785's flow, 1.05 GHz grade: r60 rebuilt from the tree stage on with the ``test_mode`` buffers strengthened; the 1.05 GHz grade of release 1.3
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed) and with ``--release`` (30 passed); every project check passed
+     - +28.3 (sign-off)
+     - 0
+     - +10.9 (sign-off)
+     - 70 edges at the end of global routing, none short of tracks
+     - 0 router markers, deck clean
+     - 16,646.6 standard cells
+   * - r63
+     - fb12785's flow at ``GRADE=1200``: r61 rebuilt from the tree stage on with the ``test_mode`` buffers strengthened; the 1.2 GHz grade of release 1.3
+     - GDS, full sign-off: SIGNOFF PASS with ``--record`` (29 passed) and with ``--release`` (30 passed); every project check passed but the placement utilization (65.19%, pending); idle power 14.5% of full load against the 14.0% target
+     - +14.0 (sign-off)
+     - 0
+     - +4.4 (sign-off)
+     - 336 edges at the end of global routing, none short of tracks
+     - 0 router markers, deck clean
+     - 17,139.3 standard cells
+
 Records of the runs that decided something are beside this table.
 
 ``signoff.csv`` is written by the sign-off command (``signoff run
 signoff/monoceros.toml --record`` and ``signoff run
 signoff/monoceros_1200.toml --record``, through ``make signoff-run
-SIGNOFF_FLAGS=--record`` for each grade) from its runs on r48 and r54,
-release 1.2, one set of rows for each grade, and its ``record`` check
-compares later runs with it. The recorded runs on r55 and r56, in release
-1.2's clean ``make signoff``, wrote the same rows byte for byte.
+SIGNOFF_FLAGS=--record`` for each grade) from its runs on r62 and r63,
+release 1.3, one set of rows for each grade, and its ``record`` check
+compares later runs with it.

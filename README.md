@@ -8,142 +8,137 @@ of `LANES` lanes, refines the best hypothesis by iteratively reweighted least
 squares, labels every point moving or static, and shifts two earlier frames of
 static points by the sensor's displacement. It is a flat hard macro in ASAP7
 with sixteen fakeram_256x64 SRAMs, `LANES = 8`, in two speed grades of the same
-RTL and outline: 1.05 GHz, the default build, and 1.2 GHz, built with
-`GRADE=1200`, whose pins differ only in the layer of `clk` and `rst_n`.
+RTL, outline and pins: 1.05 GHz, the default build, and 1.2 GHz, built with
+`GRADE=1200`.
 
 ![routed layout](doc/images/routed.png)
 
-The picture is the routed layout of the 1.05 GHz grade, run r36 (release 1.1,
-rebuilt unchanged in release 1.2): the sixteen SRAMs
+The picture is the routed layout of the 1.05 GHz grade, run r62 (release
+1.3): the sixteen SRAMs
 (grey) in one row along the north edge, frame memory west and history memory
 east, the standard-cell density of the logic band below them (blue sparse to
 red full), the trunks of the `clk` and `hclk` trees (yellow) over the faint
 leaf wiring, and the M7 to M9 power straps drawn faintly. Detections enter at
 the west edge, whose clock pin sits at the middle of the band, and the lanes,
 solver and reweighting accumulator fill the middle between the two SRAM
-groups. The 1.2 GHz grade's layout, run r54, is drawn the same way in
+groups. The 1.2 GHz grade's layout, run r63, is drawn the same way in
 `doc/images/routed_1200.png`.
 
 ## Releases
 
-Release 1.2, commit e61923e, is the current release. It carries both grades
-from the RTL of 2ee15fd, the frozen outline and release 1.0's testbench: the
-1.05 GHz grade as released in 1.1 (its clean build equals run r36 byte for
-byte, so its views in `views/` are unchanged) and the new 1.2 GHz grade (run
-r54), whose views are in `views/1200`. Its RTL, constraints, flow and views
-are those of 5b53887, where release 1.2 was first declared; the commits
-since then changed only records, the specification's Size paragraph, a
-picture and `runs/signoff.csv`, which gained the 1.2 GHz grade's rows.
-`runs/r37-speed-grade-1200.rst` holds the 1.2 GHz grade's diagnosis, each
-fix with the run that judged it and the comparison of the grades,
-`runs/r49-placement-utilization-1200.rst` the attempts on its placement
-utilization, and `runs/release-1.2.rst` the release's sign-off excerpts. The
-previous release is release 1.1, commit 3f9b33a (run r36,
-`runs/release-1.1.rst`), and before it release 1.0, commit 09c806d (run r19,
+Release 1.3, commit 644a00a, is the current release. It carries both grades
+from the RTL of 22b8dfc, which mends two reset defects: a core register or
+table write cut by `hresetn` could be applied with the address of the next
+address phase, and with `test_mode` high the RTL applied an asserted or
+released reset only at the next clock edge. Synthesis draws the whole
+netlist anew after any change of the text, so both grades have new layouts:
+the 1.05 GHz grade in run r62 and the 1.2 GHz grade in run r63, with their
+views in `views/` and `views/1200`. The two grades' LEF abstracts are now
+equal to each other and to release 1.1's. The testbench's run
+`reset_between_edges` checks both mends, and the flow gained two fixes that
+the new layouts called for: the tree stage lowers an SRAM tap that clocks
+its macro early (497d77b), and the ECO stage strengthens a `test_mode`
+buffer that drives near the slew limit (fb12785).
+`runs/r57-reset-mends.rst` holds the layouts' record (runs r57 to r63) and
+`runs/release-1.3.rst` the release's sign-off excerpts. After the release's
+sign-off, 9ce4a12 added to the `reset_core` run a check of the clock edge at
+which each reset ends, which catches the synchronizer mutant that the
+release's mutation draw had left; it changes the testbench alone. No ECO of
+release 1.2's databases was made, so no ECO script or patch was left over.
+The 1.2 GHz grade's idle power misses its target (14.5% of full load against
+14.0%, see Status).
+Release 1.2, commit e61923e (runs r54 and r48, `runs/release-1.2.rst`), is
+the previous release, and before it release 1.1, commit 3f9b33a (run r36,
+`runs/release-1.1.rst`), and release 1.0, commit 09c806d (run r19,
 `runs/release-1.0.rst`).
 
-Release 1.2 was built and signed off as a new user would, following this
-README with an empty `HOME`:
+Release 1.3 was signed off on the working build of runs r62 and r63, not in
+a fresh clone:
 
-- In a fresh clone of e61923e with an empty build folder, `make signoff
-  SIGNOFF_FLAGS=--record` built both grades from synthesis to the GDS and
-  the views (runs r55 and r56), ran both grades' whole sign-off side by side
-  and then every project check of both, in 2 hours 32 minutes. The routed
-  DEF, netlist, GDS and SPEF of each grade equal runs r48 (release 1.1's
-  layout) and r54 byte for byte. Both sign-off runs ended in SIGNOFF PASS
-  (29 checks passed each), and the rows they wrote to `runs/signoff.csv`
-  equal the committed ones byte for byte. Every project check passed but
-  the 1.2 GHz grade's placement utilization (65.01%, pending after three
-  attempts), for which the call ended in error.
+- `make signoff SIGNOFF_FLAGS=--record` built both grades' views, ran both
+  grades' whole sign-off side by side at 4 jobs each, and then every
+  project check of both. Both sign-off runs ended in SIGNOFF PASS (29 checks
+  passed each) and wrote the rows of `runs/signoff.csv` (6d6ea28). Every
+  project check passed but the 1.2 GHz grade's placement utilization (65.19%,
+  pending), for which the call ended in error.
 - On the same build, `signoff run signoff/monoceros.toml --release` and
-  `signoff run signoff/monoceros_1200.toml --release` both ended in SIGNOFF
-  PASS (30 checks passed each, `record` among them), run side by side at 4
-  jobs each.
-- Release 1.2 was first declared at 5b53887, signed off in parts on the
-  same layouts, because a single `make signoff` had stopped when the disk
-  filled (`runs/release-1.2.rst`). The build before it, run r47, had failed
-  sign-off's `electrical` check (0.324 ns of slew against 0.32 ns behind a
-  port buffer that the ECO's hold repair had made a delay cell); 4f92682
-  holds the input ports' buffers in the 1.2 GHz grade's hold sessions, and
-  run r54 is r47 rebuilt from its hold stage on with that change.
-- CI (`.ci/run`) on e61923e passed in 1,432 s (23.9 minutes) on the CI
-  machine.
+  `signoff run signoff/monoceros_1200.toml --release`, side by side at 4
+  jobs each: SIGNOFF PASS for each configuration (30 checks passed each,
+  `record` among them).
+- CI (`.ci/run`) runs on the commit that lands this release; its last
+  result is that of 52ca6d5, which passed in 1,321 s.
 
 ## Targets and results
 
-The figures come from the release's sign-off runs in the clean `make
-signoff SIGNOFF_FLAGS=--record` at e61923e and the `--release` runs on the
-same build, and from the project checks of the same `make signoff`; the
-layouts are byte for byte those of runs r54 and r48 (= r36), whose names the
-tables keep. Sign-off's figures are the worst over the `func` and `shift`
-modes.
+The figures come from the release's sign-off runs with `--record` in `make
+signoff SIGNOFF_FLAGS=--record` and the `--release` runs on the same build,
+and from the project checks of the same `make signoff`. Sign-off's figures
+are the worst over the `func` and `shift` modes.
 
-### 1.2 GHz grade (run r54, rebuilt as r56)
+### 1.2 GHz grade (run r63)
 
-| target | specification | measured (release 1.2, run r54) | source |
+| target | specification | measured (release 1.3, run r63) | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed) in the clean `make signoff` at e61923e, and with `--release` (30 passed) on the same build | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/monoceros_1200.toml --release` |
-| setup at SS, TT, FF | slack >= 0 at 833 ps | func +17.6 / +134.3 / +195.1 ps; shift +4.50 / +4.61 / +4.68 ns | sign-off `slack` |
-| hold at SS, TT, FF | slack >= 0 | +24.8 / +15.4 / +9.4 ps in both modes | sign-off `slack` |
-| port registers from the mean arrival | 5% of the period (41.7 ps); plan 30 ps | 26.8 / 20.8 / 18.1 ps at SS / TT / FF by sign-off's mean; 26.5 / 17.7 ps at SS / FF in the clock report | sign-off `clocks`; `make clock-report GRADE=1200` |
-| hold buffers | at most 5,600 | 1,318: SRAM inputs 4, scan inputs 214, port inputs 298, other 802 | `make cell-report GRADE=1200` |
-| routed cells | (specification, Size) | 101,059 standard cells and 2,563 taps; 85,522 from synthesis | sign-off `placement`, `make cell-report GRADE=1200` |
-| outline and pins | release 1.1's outline and pin positions | the same die, core and pins but `clk` and `rst_n`, which lie on M6 instead of M4 in the same span (see the integration notes); utilization 67.5% after routing | sign-off `placement`, `goals`; `views/1200/monoceros.lef` |
-| utilization at placement | at most 65% (project check) | 65.01%, pending (`runs/r49-placement-utilization-1200.rst`) | `make utilization-place GRADE=1200` |
+| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed), and with `--release` (30 passed) on the same build | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/monoceros_1200.toml --release` |
+| setup at SS, TT, FF | slack >= 0 at 833 ps | func +14.0 / +139.0 / +195.8 ps; shift +4.47 / +4.59 / +4.66 ns | sign-off `slack` |
+| hold at SS, TT, FF | slack >= 0 | +15.7 / +11.4 / +4.4 ps in both modes | sign-off `slack` |
+| port registers from the mean arrival | 5% of the period (41.7 ps); plan 30 ps | 22.3 / 18.2 / 15.4 ps at SS / TT / FF by sign-off's mean; 21.7 / 15.0 ps at SS / FF in the clock report | sign-off `clocks`; `make clock-report GRADE=1200` |
+| hold buffers | at most 5,600 | 352: SRAM inputs 0, scan inputs 51, port inputs 188, other 113 | `make cell-report GRADE=1200` |
+| routed cells | (specification, Size) | 101,426 standard cells and 2,563 taps; 86,995 from synthesis | sign-off `placement`, `make cell-report GRADE=1200` |
+| outline and pins | release 1.1's outline and pin positions | the same die, core and pins: `views/1200/monoceros.lef` equals `views/monoceros.lef`, release 1.1's; utilization 67.8% after routing | sign-off `placement`, `goals`; `views/1200/monoceros.lef` |
+| utilization at placement | at most 65% (project check) | 65.19%, pending (`signoff/pending`) | `make utilization-place GRADE=1200` |
 | router DRC, deck DRC, LVS | none | 0 router violations; deck DRC clean (258 rules); LVS 7 of 7 | sign-off `routing`, `drc`, `lvs` |
-| static IR drop | at most 3% | VDD 1.39% (8.75 mV), VSS 1.38% (8.67 mV) | sign-off `ir` |
-| slew and capacitance | Liberty's limits | worst slew 0.257 ns against 0.32 ns, worst load 11.0 fF against 23.0 fF | sign-off `electrical` |
-| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 14.0% of full, at least 95% of pins and clock pins annotated | 19.91 / 3.55 / 2.74 mW: 17.8% and 13.75%; idle leakage 1.169 mW, clock network 1.568 mW (`clk` trunk 1.176 mW, 113 repeaters); 100.00% of pins and 100.00% of clock pins annotated | `make power GRADE=1200` (routed netlist at 833 ps) |
+| static IR drop | at most 3% | VDD 1.22% (7.72 mV), VSS 1.22% (7.71 mV) | sign-off `ir` |
+| slew and capacitance | Liberty's limits | worst slew 0.299 ns against 0.32 ns (the `test_mode` net), worst load 10.1 fF against 23.0 fF | sign-off `electrical` |
+| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 14.0% of full, at least 95% of pins and clock pins annotated | 21.25 / 3.94 / 3.08 mW: 18.5% and 14.5%, idle over its target; idle leakage 1.111 mW, clock network 1.950 mW (`clk` trunk 1.570 mW, 218 repeaters); 100.00% of pins and 100.00% of clock pins annotated | `make power GRADE=1200` (routed netlist at 833 ps) |
 | flops behind clock gates | at least 85% | 98.85% | `make gated-flops GRADE=1200` |
-| SLVT share | at most 35% | 4.15% (4,190 of 101,059 cells) | `make vt-share GRADE=1200` |
-| energy of a full-load frame | | 234.3 nJ in 11.77 us (1.05 GHz grade: 229.6 nJ in 13.45 us) | full power times 14,126 cycles |
+| SLVT share | at most 35% | 3.39% (3,440 of 101,426 cells) | `make vt-share GRADE=1200` |
+| energy of a full-load frame | | 250.1 nJ in 11.77 us (1.05 GHz grade: 233.7 nJ in 13.45 us) | full power times 14,126 cycles |
 | frame period, turnaround | at most 14,500 and 96 cycles | 14,126 and 74 (the same bench as the 1.05 GHz grade) | bench `workload` |
-| equivalence, gate-level bench | proved, passes | sign-off `equiv`, `rtl` and `gatesim` (22 of 22) passed; `make equiv-final GRADE=1200` proved the routed netlist equal to the RTL | sign-off `equiv`, `rtl`, `gatesim`; `make equiv-final GRADE=1200` |
-| route check | slack >= 0 in a session of one corner | setup +14.1 ps and hold +25.3 ps at SS, setup +188.3 ps and hold +9.6 ps at FF | `make check-route GRADE=1200` |
-| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | views check PASS, detection inputs +20.6 ps (`s_axis_tdata[10]`); `rebuilt` 3 of 3 | sign-off `rebuilt`, `make check-views GRADE=1200` |
+| equivalence, gate-level bench | proved, passes | sign-off `equiv`, `rtl` and `gatesim` (24 of 24) passed; `make equiv-final GRADE=1200` proved the routed netlist equal to the RTL | sign-off `equiv`, `rtl`, `gatesim`; `make equiv-final GRADE=1200` |
+| route check | slack >= 0 in a session of one corner | setup +9.7 ps and hold +17.8 ps at SS, setup +192.9 ps and hold +5.9 ps at FF | `make check-route GRADE=1200` |
+| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | views check PASS, detection inputs +45.9 ps (`s_axis_tdata[8]`); `rebuilt` 3 of 3 | sign-off `rebuilt`, `make check-views GRADE=1200` |
 
-### 1.05 GHz grade (run r36, rebuilt as r48 and r55)
+### 1.05 GHz grade (run r62)
 
-The 1.05 GHz grade's layout is release 1.1's, rebuilt byte for byte. Its
-figures below are release 1.2's sign-off of it at e61923e (`--record` in the
-clean `make signoff`, SIGNOFF PASS, 29 checks passed, and `--release` on the
-same build, SIGNOFF PASS, 30 passed); release 1.0's (run r19) stand in
-brackets.
+Release 1.0's figures (run r19) stand in brackets.
 
-| target | specification | measured (release 1.2, run r55 = r48 = r36) | source |
+| target | specification | measured (release 1.3, run r62) | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed) in the clean `make signoff` at e61923e, and with `--release` (30 passed) on the same build | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/monoceros.toml --release` |
-| setup at SS, TT, FF | slack >= 0 | func +26.8 / +168.6 / +239.5 ps; shift +4.43 / +4.57 / +4.64 ns (+29.1 / +181.3 / +227.6 ps) | sign-off `slack` |
-| hold at SS, TT, FF | slack >= 0 | +22.3 / +13.8 / +8.0 ps in both modes (+21.8 / +12.0 / +4.7 ps) | sign-off `slack` |
-| port registers from the mean arrival | 5% of the period (47.6 ps); plan 30 ps | 22.2 / 19.0 / 17.3 ps at SS / TT / FF by sign-off's mean (45.2 / 43.1 / 42.6 ps); 21.9 / 16.3 ps at SS / FF in the clock report (32.0 / 31.8 ps) | sign-off `clocks`; `make clock-report` |
-| hold buffers | at most 5,600 (half of release 1.0's) | 1,631: SRAM inputs 0, scan inputs 253, port inputs 239, other 1,139 (11,212) | `make cell-report` |
-| routed cells | (specification, Size) | 97,123 standard cells and 2,563 taps; 83,980 from synthesis (106,533) | sign-off `placement`, `make cell-report` |
-| outline | 5:1, at most 44,600 um2, fixed at RTL freeze | die 471.15 x 94.23 um (5.00:1, 44,396 um2), core 466.83 x 89.91 um; utilization 66.5% after routing (68.5%) | sign-off `placement`, `goals` |
+| sign-off | SIGNOFF PASS, `--release` too | SIGNOFF PASS with `--record` (29 passed), and with `--release` (30 passed) on the same build | `make signoff SIGNOFF_FLAGS=--record`, `signoff run signoff/monoceros.toml --release` |
+| setup at SS, TT, FF | slack >= 0 | func +28.3 / +163.9 / +231.5 ps; shift +4.47 / +4.59 / +4.66 ns (+29.1 / +181.3 / +227.6 ps) | sign-off `slack` |
+| hold at SS, TT, FF | slack >= 0 | +30.8 / +17.7 / +10.9 ps in both modes (+21.8 / +12.0 / +4.7 ps) | sign-off `slack` |
+| port registers from the mean arrival | 5% of the period (47.6 ps); plan 30 ps | 25.1 / 18.6 / 15.5 ps at SS / TT / FF by sign-off's mean (45.2 / 43.1 / 42.6 ps); 24.8 / 14.0 ps at SS / FF in the clock report (32.0 / 31.8 ps) | sign-off `clocks`; `make clock-report` |
+| hold buffers | at most 5,600 (half of release 1.0's) | 1,330: SRAM inputs 0, scan inputs 174, port inputs 518, other 638 (11,212) | `make cell-report` |
+| routed cells | (specification, Size) | 97,094 standard cells and 2,563 taps; 84,905 from synthesis (106,533) | sign-off `placement`, `make cell-report` |
+| outline | 5:1, at most 44,600 um2, fixed at RTL freeze | die 471.15 x 94.23 um (5.00:1, 44,396 um2), core 466.83 x 89.91 um; utilization 64.68% at placement and 66.6% after routing (68.5%) | sign-off `placement`, `goals`; `make utilization-place` |
 | router DRC, deck DRC, LVS | none | 0 router violations; deck DRC clean (258 rules); LVS 7 of 7 (metal traced to the cells' pins, the kit has no LVS deck) | sign-off `routing`, `drc`, `lvs` |
-| static IR drop | at most 3% | VDD 1.10% (6.9 mV), VSS 1.15% (7.2 mV) (1.29%, 1.15%) | sign-off `ir` |
-| slew and capacitance | Liberty's limits | worst slew 0.247 ns against 0.32 ns, worst load 6.6 fF against 23.0 fF | sign-off `electrical` |
-| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 15% of full; release target idle <= 14.0% and none above release 1.0 | 17.08 / 2.82 / 2.11 mW: 16.5% and 12.4% (18.26 / 3.41 / 2.66 mW: 18.7% and 14.5%) | `make power` (routed netlist, 100% of pins and of clock pins annotated) |
+| static IR drop | at most 3% | VDD 1.20% (7.55 mV), VSS 1.21% (7.65 mV) (1.29%, 1.15%) | sign-off `ir` |
+| slew and capacitance | Liberty's limits | worst slew 0.240 ns against 0.32 ns, worst load 7.5 fF against 23.0 fF | sign-off `electrical` |
+| full / partial / idle standard-cell power at SS | partial <= 25%, idle <= 15% of full; release target idle <= 14.0% and none above release 1.0 | 17.38 / 3.09 / 2.38 mW: 17.8% and 13.7% (18.26 / 3.41 / 2.66 mW: 18.7% and 14.5%) | `make power` (routed netlist, 100% of pins and of clock pins annotated) |
 | SRAM power, estimate | | 4.04 / 0.36 / 0 mW (3.0 mW a macro at one access a cycle) | `make power` |
 | flops behind clock gates | at least 85% | 98.85% | `make gated-flops` |
-| SLVT share | at most 35% | 1.67% (1,623 of 97,123 cells) (3.47%) | `make vt-share` |
+| SLVT share | at most 35% | 1.04% (1,006 of 97,094 cells) (3.47%) | `make vt-share` |
 | frame period, full load | at most 14,500 cycles | 14,126 | bench `workload` |
 | refinement turnaround | at most 96 cycles | 74 | bench `workload` |
 | coverage | 90% of lines and branches | 99.55% lines, 98.76% branches | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 control | 90% (27 of 30, one set aside) and 95% (19 of 20) | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 control | 86.7% (26 of 30, one set aside) and 95% (19 of 20) | sign-off `mutants` |
 | equivalence | proved | routed and synthesized netlists equal to the RTL | sign-off `equiv`, `rtl`; `make equiv-final` |
-| gate-level bench | passes | 22 of 22 (eleven runs on the synthesized and the routed netlist, from three random starts and all ones) | sign-off `gatesim` |
-| route check | slack >= 0 in a session of one corner | setup +25.0 ps and hold +22.5 ps at SS, setup +243.2 ps and hold +8.0 ps at FF | `make check-route` |
-| pins | each bus in bit order on its own span | every bus in bit order at 0.096 um, bit 0 south, one span an interface | `flow/pin_table.py --bits` on the routed DEF |
-| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | `rebuilt` 3 of 3; budget margins from +41.2 ps (detection inputs, `s_axis_tdata[15]`; release 1.0 +61.6 ps there) up | sign-off `rebuilt`, `make check-views` |
+| gate-level bench | passes | 24 of 24 (twelve runs on the synthesized and the routed netlist, from three random starts and all ones) | sign-off `gatesim` |
+| route check | slack >= 0 in a session of one corner | setup +25.0 ps and hold +31.6 ps at SS, setup +230.8 ps and hold +11.1 ps at FF | `make check-route` |
+| pins | each bus in bit order on its own span | `views/monoceros.lef` equals release 1.1's, whose buses lie in bit order at 0.096 um, bit 0 south, one span an interface | `flow/pin_table.py --bits` on release 1.1's routed DEF |
+| hand-off views | LEF and Liberty equal to a fresh build, budgets inside the period | `rebuilt` 3 of 3; budget margins from +34.4 ps (detection inputs, `s_axis_tdata[37]`; release 1.0 +61.6 ps there) up | sign-off `rebuilt`, `make check-views` |
 
 The power figures come from simulating the routed netlist with the kit's
 cell models over one window of each run: a steady-state frame period of the
 full load, 14,500 cycles of the partial load and 2,000 idle cycles, at SS,
-0.63 V and 100 C with the extracted parasitics. The idle window's 2.110 mW is
-0.802 mW of leakage (1.153 mW in release 1.0) and 1.308 mW of clock network,
-mostly the 122 repeaters of the ungated `clk` trunk (0.915 mW, against 141
-repeaters and 1.119 mW). The SRAM figure is an estimate: 3 mW a macro, scaled
-by its measured access rate. Sign-off's own `power_mw` (111.36 mW) differs in
+0.63 V and 100 C with the extracted parasitics. The 1.05 GHz grade's idle
+window of 2.376 mW is 0.731 mW of leakage (1.153 mW in release 1.0) and
+1.645 mW of clock network, mostly the 170 repeaters of the ungated `clk`
+trunk (1.256 mW, against 141 repeaters and 1.119 mW in release 1.0). The
+1.2 GHz grade's trunk has 218 repeaters (1.570 mW). The SRAM figure is an
+estimate: 3 mW a macro, scaled by its measured access rate. Sign-off's own
+`power_mw` (111.67 mW for the 1.05 GHz grade) differs in
 window, activity and macro model: it simulates the whole workload run from
 time zero, counts activity itself, and adds the placeholder SRAM Liberty's own
 power plus 3.0 mW to each of the sixteen macros whatever their access rate.
@@ -155,46 +150,54 @@ release's project checks for both grades.
 
 ## Status
 
-Closed in release 1.2, measured by the project's own checks and the
+Closed in release 1.3, measured by the project's own checks and the
 release's sign-off runs:
 
-- one `make signoff SIGNOFF_FLAGS=--record` from a clean checkout of
-  e61923e, with an empty build folder, built both grades and signed both off
-  (SIGNOFF PASS, 29 checks each), and every project check passed but the
-  1.2 GHz grade's placement utilization (pending); `--release` on the same
-  build: SIGNOFF PASS for each configuration (30 checks each);
-- the 1.2 GHz grade (run r54, rebuilt as r56) passed sign-off at 833 ps in
-  both modes and every corner, with IR drop
-  1.39% and 1.38% and its electrical limits met;
-- its hold buffers (1,318), port registers, idle power (13.75% of full
-  load), partial power, gated flops and SLVT share within their targets,
-  and its views in `views/1200`, from the frozen RTL (no RTL change was
-  needed: at placement every class of paths reached positive slack with its
-  worst path on SLVT, and 13.4% SLVT would have sufficed against the cap of
-  35%);
-- the 1.05 GHz grade unchanged: its clean build equals release 1.1's
-  netlist and DEF byte for byte, its views are unchanged, and it passed
-  sign-off again in this release with `--record` and with `--release`;
-- CI runs both grades' flows side by side: 1,432 s (23.9 minutes) on the CI
-  machine for e61923e;
-- the specification's Size and clock sections and the integration notes
-  say how the grades differ and which views belong to which.
+- a core register or table write cut by `hresetn` acts with its own address
+  and data or not at all, and no address phase presented while `hresetn` is
+  low acts (`reset_between_edges`: 250 trials with a `COMMAND` write and 62
+  with a second `TABLE` write held on the bus, swept over the `hclk` cycle
+  in 20 and 40 ps steps, at both grades' clocks);
+- with `test_mode` high each reset asserts and releases at once, in RTL as in
+  the netlist (`reset_between_edges`: `s_axis_tready`, `m_axis_tvalid`,
+  `res_valid` and `hresp` low before the next edge of their clock), and the
+  test-mode release that RTL and netlist took differently is gone;
+- both grades laid out anew from this RTL (runs r62 and r63), each signed
+  off with `--record` (SIGNOFF PASS, 29 checks each) and with `--release`
+  (SIGNOFF PASS, 30 checks each), with every project check passed but the
+  1.2 GHz grade's placement utilization (pending);
+- the 1.2 GHz grade's `clk` and `rst_n` pins are back on M4, so both
+  grades' LEF abstracts equal release 1.1's;
+- the 1.2 GHz grade's hold buffers (352), port registers, partial power,
+  gated flops and SLVT share within their targets, and the 1.05 GHz grade's
+  power (idle 13.7% of full load) within its release targets;
+- CI runs the function checks beside both grades' flows; it last passed at
+  52ca6d5 (1,321 s on the CI machine), before this release's changes;
+- the documents state the rules that the design meets where they were false
+  or silent: the frame period at N = 256 as the range that the batch rule
+  gives, the frame start's wait for the snapshot at small N, the table-load
+  state's start, the wait after `rst_n`, lost status events, the clock ratio,
+  the status latency and the register rules of the interface.
 
-Open for release 1.2:
+Open for release 1.3:
 
-- the 1.2 GHz grade's placement reaches 65.01% utilization, over the
+- the 1.2 GHz grade's idle power is 14.5% of its full-load power (3.078 of
+  21.254 mW, run r63) against the target of 14.0% (release 1.2's run r54:
+  13.75%). Its `clk` trunk has 218 repeaters (1.570 mW of the idle window)
+  against 113 (1.176 mW) in r54, where `clk` lay on M6; run r44, with `clk`
+  on M4 at release 1.1's spot as in r63, had 231 repeaters and 16.8%. No
+  attempt was made in this release;
+- the 1.2 GHz grade's placement reaches 65.19% utilization, over the
   placement check's 65% (`make utilization-place GRADE=1200`), because its
-  netlist is 134 um2 larger than the 1.05 GHz grade's and the placer's own
-  repairs add 572 um2; three attempts (runs r49 to r53) came under 65% and
-  each missed another target, so the item is in `signoff/pending`;
-- the 1.2 GHz grade's `clk` and `rst_n` pins lie on M6 instead of M4 in the
-  same span; holding them at release 1.1's spots (runs r41 to r44) gave a
-  clock tree twice as large, so one attempt, listed, not fixed;
+  netlist is 187 um2 larger than the 1.05 GHz grade's and the placer's own
+  repairs add 507 um2; three attempts on release 1.2's netlist (runs r49 to
+  r53) came under 65% and each missed another target, so the item is in
+  `signoff/pending`.
 
 Open, in `signoff/pending` (the project's own rows, which sign-off does not
 judge):
 
-- the 1.2 GHz grade's placement utilization, 65.01% against 65% (above);
+- the 1.2 GHz grade's placement utilization, 65.19% against 65% (above);
 
 - with N = 256, H = 64 and K = 4 the frame period is 4,163 to 4,248 cycles
   against the formula's 3,584, because the frame's fixed terms (the first
@@ -206,11 +209,17 @@ judge):
 
 Open, not in `signoff/pending`:
 
-- three of the 30 mutants and one of the 20 control mutants survive: the
-  reset value of the solver's ready flags (`solver.sv:56`), the sampler's
-  `in_flight` stuck at 0 (`sampler.sv:222`), frame memory's bank-2 read
-  select (`frame_memory.sv:62`) and the table-commit enable
-  (`sequencer.sv:548`). The table-commit enable is proved invisible at the
+- in release 1.3's sign-off four of the 30 mutants and one of the 20
+  control mutants survive: the reset value of the solver's ready flags
+  (`solver.sv:56`), the sampler's `in_flight` stuck at 0 (`sampler.sv:222`),
+  frame memory's bank-2 read select (`frame_memory.sv:62`), the core reset
+  synchronizer's first stage left unset by its pin (`reset_sync.sv:12`, new
+  in this draw, which moves the core's reset release one `clk` edge
+  earlier) and the table-commit enable (`sequencer.sv:548`). The `reset_core`
+  run has since checked at which clock edge each reset ends and catches the
+  synchronizer's mutant: sign-off's `mutants` check with that testbench (run
+  `--only design,bench,coverage,mutants,gatesim` on the 1.05 GHz grade) left
+  three of 30 (90%). The table-commit enable is proved invisible at the
   sequencer's ports from its reset (`make mutant-proofs`), the bank-2 read
   select moves only single-cycle `s_axis_tready` drops, which the interface
   leaves open, and the block-level proofs of the other two ended without an
@@ -225,30 +234,29 @@ Known:
   `rst_n` rises may end with an error, because the fabric side sees the
   core's reset through its own two-stage synchronizer;
 - in the 1.05 GHz grade the hold repair pads ends that meet its margin
-  narrowly: by the hold report's estimate about 1,200 of the 1,631 buffers
-  would not be needed at FF on the release's extraction. The 1.2 GHz grade
-  takes such cells out after routing (893 in run r54) and then puts 858
-  back at its 5 ps margin; the 1.05 GHz grade keeps release 1.1's flow, so
-  that its layout stays the released one;
-- the 1.2 GHz grade's ungated `clk` tree is sensitive to small changes of
-  the placement: holding `clk` and `rst_n` at release 1.1's spots gave a
-  tree with 231 trunk repeaters against 113 and an idle power of 16.8%
-  (run r44), so those two pins differ from release 1.1's abstract;
+  narrowly: by the hold report's estimate about 1,080 of the 1,330 buffers
+  of run r62 would not be needed at FF on its extraction. The 1.2 GHz grade
+  takes such cells out after routing (1,158 in run r63, after which its
+  repair at a 5 ps margin added none); the 1.05 GHz grade's flow keeps
+  them;
+- the 1.2 GHz grade's ungated `clk` tree is sensitive to the placement and
+  to the spot of `clk`: 113 trunk repeaters in run r54 with `clk` on M6, 231
+  in run r44 and 218 in run r63 with `clk` on M4 at release 1.1's spot;
 - the 1.2 GHz grade's threshold-voltage stage keeps 15 ps of setup slack,
   against 25 ps in the 1.05 GHz grade;
 - the ECO's FF session has no bound on the slews of the HB cells it adds (it
-  added none in run r36, and 858 in the 1.2 GHz grade's run r54); in run
+  added one in run r62 and none in run r63); in run
   r47 it made a port buffer a HB1xp67 that broke sign-off's slew limit,
   which the held port buffers now prevent, but other nets are not held;
 - the tree stage's setup repair pads hold on its own under the estimate; the
-  hold stage removes those buffers (839 in run r36) before its repair;
+  hold stage removes those buffers (545 in run r62) before its repair;
 - the threshold-voltage stage's SLVT parts can take the worst slack to the
   floor, after which its LVT parts keep only what they need not give back
-  (9,203 of 33,464 LVT cells returned in run r36, and 22,627 of 23,033 at
-  the last threshold of the 1.2 GHz grade's run r51, whose idle power
-  missed its target for that);
-- the SRAM leads still reach 24.6 to 67.8 ps at SS, because a tap moves by
-  one level of the tree.
+  (9,172 of 35,209 LVT cells returned in run r62, 13,246 of 39,717 in the
+  1.2 GHz grade's run r63, and 22,627 of 23,033 at the last threshold of
+  run r51, whose idle power missed its target for that);
+- the SRAM clocks lead the registers' mean by 13.3 to 46.3 ps at SS and 5.3
+  to 26.5 ps at FF in run r62, because a tap moves by one level of the tree.
 
 ## Repository
 
