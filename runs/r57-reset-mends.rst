@@ -39,8 +39,8 @@ did not close:
   it read setup -87.8 ps (123 of 47,018 endpoints) and a slew of 0.353 ns
   against 0.32 ns. The worst path carried a hold cell of 98.7 ps at SS
   (``hold24002``, HB1xp67) on the output of a lane's ``det_cosine``
-  register, which the fast-corner hold repair had put before all the
-  register's loads.
+  register, where the fast-corner hold repair had put it ahead of the
+  lane's own residual weighting as well as of the next lane's register.
 
 The same form could not be signed off at all: sign-off's mutation and RTL
 checks read the RTL through a reader that refuses a register with two
