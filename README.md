@@ -245,9 +245,9 @@ Known:
 - the 1.2 GHz grade's threshold-voltage stage keeps 15 ps of setup slack,
   against 25 ps in the 1.05 GHz grade;
 - the ECO's FF session has no bound on the slews of the HB cells it adds (it
-  added one in run r62 and none in run r63); in run
-  r47 it made a port buffer a HB1xp67 that broke sign-off's slew limit,
-  which the held port buffers now prevent, but other nets are not held;
+  added none in runs r62 and r63); in run r47 it made a port buffer a
+  HB1xp67 that broke sign-off's slew limit, which the held port buffers now
+  prevent, but other nets are not held;
 - the tree stage's setup repair pads hold on its own under the estimate; the
   hold stage removes those buffers (545 in run r62) before its repair;
 - the threshold-voltage stage's SLVT parts can take the worst slack to the
