@@ -219,3 +219,15 @@ design,bench,coverage,mutants,gatesim`` passed all five checks, its
 mutants check catching 27 of 30 (90%) and 19 of 20 control mutants, and
 ``--only gatesim`` on the 1.2 GHz grade passed 24 of 24. The release's
 layouts, views and recorded rows do not change with it.
+
+Clean rebuild
+-------------
+
+A fresh clone of fc7eb16 (release 1.3 with this record), with an empty
+``HOME`` and an empty build folder, ran ``.ci/run``, which calls ``make
+ci``. It passed in 865 s on this machine: the function checks (``lock``,
+``design``, ``bench``, ``mutants``, 27 of 30 and 19 of 20, ``coverage``), both
+grades' flows, their floorplan, route, four-state reset and scan shift
+checks with their fault cases, the early sign-off on each placed DEF and
+``make equiv-final`` for each grade. The routed DEF and netlist of each
+grade equal those of runs r62 and r63 byte for byte (``cmp``).

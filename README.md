@@ -65,8 +65,11 @@ a fresh clone:
   `signoff run signoff/monoceros_1200.toml --release`, side by side at 4
   jobs each: SIGNOFF PASS for each configuration (30 checks passed each,
   `record` among them).
-- CI (`.ci/run`) runs on the commit that lands this release; its last
-  result is that of 52ca6d5, which passed in 1,321 s.
+- `.ci/run` (`make ci`) in a fresh clone of fc7eb16, with an empty `HOME`
+  and an empty build folder, passed in 865 s on this machine, and its routed
+  DEF and netlist of each grade equal those of runs r62 and r63 byte for
+  byte. CI's own run of this release's commits comes with the stop that
+  lands them; its last result, for 52ca6d5, passed in 1,321 s.
 
 ## Targets and results
 
@@ -171,8 +174,8 @@ release's sign-off runs:
 - the 1.2 GHz grade's hold buffers (352), port registers, partial power,
   gated flops and SLVT share within their targets, and the 1.05 GHz grade's
   power (idle 13.7% of full load) within its release targets;
-- CI runs the function checks beside both grades' flows; it last passed at
-  52ca6d5 (1,321 s on the CI machine), before this release's changes;
+- `make ci` passes from a fresh clone and rebuilds both layouts byte for
+  byte (865 s on this machine, for fc7eb16);
 - the documents state the rules that the design meets where they were false
   or silent: the frame period at N = 256 as the range that the batch rule
   gives, the frame start's wait for the snapshot at small N, the table-load
